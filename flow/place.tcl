@@ -9,7 +9,8 @@ set_layer_parasitics
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 
-global_placement -density $place_density -timing_driven
+if {![info exists place_options]} { set place_options {} }
+global_placement -density $place_density -timing_driven {*}$place_options
 
 stitch_chains $scan_groups $scan_band
 repair_tie_fanout -separation 0.5 [join $tie_lo /]

@@ -50,6 +50,9 @@ set scan_band 5.0
 # placement
 set clock_wire_layer M4
 set place_density 0.62
+# Routability-driven: the first detailed route found its worst tiles where placement had packed
+# cells to 87-92% of their area, along the south pins and under the SRAM row.
+set place_options {-routability_driven}
 set port_buffer BUFx4_ASAP7_75t_L
 set repair_buffers_dont_use {}
 set max_slew_ps 150
@@ -69,6 +72,10 @@ set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+# No non-default rule on the tree's nets: the builder gives every gated subtree a BUFx16f root
+# beside its gate, and with double spacing on each root net, 32 such nets in one 10 um tile
+# held 2,141 of the detailed router's 9,278 violations after its fifth pass.
+set cts_options {-apply_ndr none}
 
 # Routing. Every SRAM net leaves through its channel, which holds no cells, and turns in the
 # band below the SRAM row. With a quarter of each layer held back that band overflowed (2,400

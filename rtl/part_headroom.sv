@@ -92,6 +92,9 @@ module part_headroom (
       working       <= 4'd0;
       headroom_busy <= 4'd0;
       headroom_zero <= 4'd0;
+      // step feeds the idle-state decode through gates that a four-state simulation cannot
+      // resolve while it is unknown; with a reset the control outputs are known after reset
+      step          <= 3'd0;
       for (int p = 0; p < 4; p++) begin
         result_headroom[p] <= 20'(RESET_HEADROOM);
         result_desc[p]     <= 6'(RESET_DESC_XOFF);

@@ -6,7 +6,7 @@ load_stage $stage
 set failures 0
 proc verdict {ok what} {
   global failures
-  puts [format "%-5s %s" [expr {$ok ? "ok" : "FAIL"}] $what]
+  puts [format "%-5s %s" [expr {$ok ? "pass" : "FAIL"}] $what]
   if {!$ok} { incr failures }
 }
 

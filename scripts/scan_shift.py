@@ -377,7 +377,7 @@ def check(args):
         samples = samples[:len(sequences[chain])]
         measured, problem = measure(chain, count, sequences[chain], samples, length)
         shown = "-" if measured is None else str(measured)
-        log(f"{chain:>5}  {clock:<9} {count:>8} {shown:>8}  {'FAIL' if problem else 'ok'}")
+        log(f"{chain:>5}  {clock:<9} {count:>8} {shown:>8}  {'FAIL' if problem else 'pass'}")
         if problem:
             failures.append(problem)
     log(f"time: build {compile_time:.0f} s, shift of {len(lines)} cycles {run_time:.0f} s, "
@@ -489,7 +489,7 @@ def selftest(args):
         else:
             ok = result.returncode == 1 and re.search(rf"^FAIL: .*{wanted}", result.stdout, re.M) is not None
         reason = next((line for line in result.stdout.splitlines() if line.startswith(("FAIL", "PASS"))), "no verdict")
-        log(f"{'ok' if ok else 'FAIL':<5}{name:<12} {reason}")
+        log(f"{'pass' if ok else 'FAIL':<5}{name:<12} {reason}")
         failed += not ok
     if failed:
         log(f"FAIL: {failed} of {len(cases)} selftest cases")

@@ -741,4 +741,7 @@ than 10 ps of hold slack, which are the work of Stepping B.
 Status
 ------
 
-RTL freeze: not declared yet.
+RTL freeze: declared at commit 1a9c283. Its last change put a reset on ``part_headroom``'s
+division step register, for the four-state reset check, which found ``pfc_tx_valid`` unknown
+after reset through that register's gates. From that commit on, an RTL change needs a reason
+from a report, a review or a failing test, and the commit that makes it names the reason.

@@ -10,6 +10,17 @@ apply_dont_use
 set_layer_parasitics
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+# More held back in the logic band, from the south edge of the core to a gap below the SRAM row,
+# where the vertical layers must stay whole for the channels' wires
+if {[info exists route_band_adjustment] && [llength [macro_insts $sram_master]]} {
+  set core [[block] getCoreArea]
+  set row_bottom [tcl::mathfunc::min {*}[lmap sram [macro_insts $sram_master] {[$sram getBBox] yMin}]]
+  set band [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [expr {[um $row_bottom] - $route_band_gap}]]
+  foreach {layer adjustment} $route_band_adjustment {
+    set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+  }
+  puts "route: band $band held back by $route_band_adjustment"
+}
 
 # overflowed gcells, as the congestion report lists them
 proc overflow_count {file} {

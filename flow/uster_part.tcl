@@ -82,6 +82,15 @@ set cts_options {-apply_ndr none}
 # gcells at global route), and at 5% the channels' mouths still did by one track a gcell, so
 # the vertical layers there are given whole. M2 keeps more for pin access.
 set route_adjustment {M2 0.15 M3 0.0 M4 0.05 M5 0.0}
+# Below that band, global routing put 9% of its demand on M5 against 42% on M3, and the detailed
+# router's violations were on M2 to M4; there M3 is held back further, to move vertical wires up
+# to M5. M2 and M4 are the only horizontal layers: holding them back as well (0.3 and 0.15) left
+# the global router overflowing after 30 extra iterations.
+set route_band_adjustment {M3 0.3}
+set route_band_gap 10.0
+# The detailed router stops after this many passes and writes what it has; sign-off's routing
+# check counts what is left. The first run needed 25 to 42 minutes a pass.
+set route_iterations 20
 
 # Finishing: plain fill, since decap placed after routing can break spacing to the wires. The
 # placer fills beside each cell with its own flavour, so every flavour needs its fillers.

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 source flow/clock.tcl
+source flow/block_clock.tcl
 
 load_stage place
 read_constraints constraints/$top.func.sdc
@@ -80,6 +81,8 @@ foreach sram $srams {
 detailed_placement
 
 if {![info exists cts_options]} { set cts_options {} }
+set blocks {}
+if {[info exists block_clock_pin]} { set blocks [detach_block_clocks $block_clock_pin] }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
   {*}$cts_options
@@ -89,6 +92,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/$top.func.sdc
 estimate_parasitics -placement
+if {[llength $blocks]} {
+  attach_block_clocks $blocks $block_clock_pin $block_clock_port $block_clock_buffer $block_clock_view
+  # the port budgets count from the tree's mean arrival, so the constraints are read again
+  read_constraints constraints/$top.func.sdc
+  estimate_parasitics -placement
+}
 report_stage cts_tree
 report_clock_tree cts_tree
 
@@ -98,7 +107,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin [expr {int(ceil(100.0 * (1 - double($repair_slew_ps) / $max_slew_ps)))}]
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps cts
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_legal

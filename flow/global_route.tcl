@@ -51,7 +51,7 @@ repair_design -slew_margin [expr {int(ceil(100.0 * (1 - double($repair_slew_ps) 
 global_route_repaired $dir/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps route
 global_route_repaired $dir/reports/congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
 check_legal

@@ -68,10 +68,17 @@ set repair_slew_ps 100
 set setup_margin_ps 0
 set hold_margin_ps 15
 
-# Clock tree. The partitions were closed with their clock pin at the edge of the top's launching
-# and capturing registers, so the pins are balanced with the top's registers, and the insertion
-# delay of the views is not taken off. With it taken off, the builder put the clock gates on the
-# partitions' early tree as well, and the banks behind them arrived 170 ps before the rest.
+# Clock tree. The partitions' port budgets count from the mean arrival of their own registers,
+# so each partition's clock pin must arrive earlier than the top's registers by the clock tree
+# path of its view. Left to the builder, that put the 74 clock gates on the partitions' early
+# tree as well (the banks behind them 170 ps before the rest); with the pins balanced with the
+# registers instead, hold at the partition inputs missed by up to 156 ps and repair stopped at
+# its buffer limit. So the pins are taken off before the tree is built and hung on it after, each
+# by a buffer of its own, at the arrival that their view asks for (flow/block_clock.tcl).
+set block_clock_pin clk
+set block_clock_port clk
+set block_clock_buffer BUFx12f_ASAP7_75t_SL
+set block_clock_view [file join $partition_dir uster_part_slow.lib]
 set max_clock_slew_ps 80
 set sram_clock_pins {}
 set clock_layers M5-M7
@@ -79,7 +86,6 @@ set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set cts_options {-no_insertion_delay}
 
 # routing
 set route_adjustment {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}

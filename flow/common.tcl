@@ -174,13 +174,11 @@ proc save_stage {stage} {
 }
 
 # Hold repair that stops at the resizer's buffer limit (RSZ-0060) leaves the rest to sign-off,
-# which counts it; the stage goes on and records the stop as a figure.
+# which counts it; the stage goes on, and its figures record the stop.
 proc repair_hold {margin stage} {
   if {![catch {repair_timing -hold -hold_margin $margin} message]} { return 0 }
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "$stage: hold repair stopped at its buffer limit (RSZ-0060); sign-off counts what is left"
-  set file [open [stage_dir $stage]/reports/$stage.figures a]
-  puts $file "hold_repair_stopped 1"
-  close $file
+  set ::hold_repair_stopped 1
   return 1
 }

@@ -99,6 +99,7 @@ proc report_stage {stage {parasitics placement}} {
   dict set figures slvt_pct [format %.1f [expr {$cells ? 100.0 * [dict get $counts SLVT] / $cells : 0}]]
   dict set figures slew_violations [sta::max_slew_violation_count]
   dict set figures cap_violations [sta::max_capacitance_violation_count]
+  if {[info exists ::hold_repair_stopped]} { dict set figures hold_repair_stopped 1 }
 
   # pins above the repair target, still inside the sign-off limit
   set_max_transition $repair_slew_ps [current_design]

@@ -13,6 +13,19 @@ global_connect
 check_supplies
 check_macros
 
+# insert_buffer numbers its buffers and their nets apart, so a buffer can share its name with a
+# net, which Verilog and SPEF do not allow. Such nets are renamed.
+set renamed 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[[block] findInst $name] eq "NULL"} continue
+  set new "${name}_net"
+  while {[[block] findNet $new] ne "NULL" || [[block] findInst $new] ne "NULL"} { append new _ }
+  $net rename $new
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 save_stage final
 write_def $dir/final.def

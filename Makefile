@@ -175,6 +175,8 @@ release-depths:
 pictures: $(PART)/place/place.odb $(TOP)/place/place.odb
 	LEVEL=uster_part OUT=$(PART) STAGE=place PICTURE=runs/uster_part_place.png PICTURE_PIXELS=700 $(GUI) flow/image.tcl
 	LEVEL=uster_top OUT=$(TOP) STAGE=place PICTURE=runs/uster_top_place.png PICTURE_PIXELS=700 $(GUI) flow/image.tcl
+picture-part-final: $(PART)/final/final.gds
+	LEVEL=uster_part OUT=$(PART) STAGE=final PICTURE=runs/uster_part_final.png PICTURE_PIXELS=700 $(GUI) flow/image.tcl
 
 # continuous integration: the function checks of both levels beside the partition's flow,
 # then the early sign-off runs; the last line counts the steps

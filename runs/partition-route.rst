@@ -85,3 +85,78 @@ views came from it. The next run must not share the machine's memory with a flat
 M5 given whole everywhere, reported no congestion where the detailed router then found it. The
 next run should hold back M3 and M5 outside the SRAM band only (a region adjustment), and keep
 the repair and hold buffers that raise utilization from 57% at placement to 61%.
+
+Second pass: route-2
+====================
+
+Run route-2 (commits 1a9c283 to 75f3867) rebuilt the partition from synthesis, with the reset on
+``part_headroom``'s step register, at 8 threads up to global routing and 12 for detailed
+routing. Three causes found in route-1's router reports were each given a fix:
+
+* The worst 10 um tile held 2,141 of the 9,278 violations after pass 5. It held the 32 clock
+  gates and the BUFx16f root buffer that the tree builder gives each gated subtree, and every
+  root net carried the builder's double-spacing rule. The tree is now built with
+  ``-apply_ndr none`` (the SRAM clock nets keep their own rule).
+* Placement had packed cells to 87-92% of their area along the south pins. Routability-driven
+  global placement now keeps every 10 um tile at or under 74% after placement (inflation
+  +5.85%).
+* Global routing put 9% of its demand on M5 against 42% on M3. M3 is now held back by a further
+  30% from the core's south edge to 10 um below the SRAM row, which moved M5 to 15% and M3 to
+  47% of a smaller capacity, with no overflowed gcell. Holding back M2 and M4 as well (0.3 and
+  0.15) left the global router overflowing after 30 extra iterations, and that run was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - route-2
+   * - setup WNS after placement (SS, ideal clocks)
+     - -11.8 ps
+     - -2.4 ps
+   * - clock skew and insertion at SS after the tree
+     - 30 ps, 252 ps
+     - 31.8 ps, 266.0 ps
+   * - setup WNS / TNS at global route
+     - -23.9 ps / -8,396 ps
+     - -26.2 ps / -5,621 ps
+   * - hold WNS at global route (FF)
+     - +11.0 ps
+     - +15.0 ps
+   * - cells, utilization at global route
+     - 50,737, 61.2%
+     - 51,034, 61.3%
+   * - router violations after pass 0 / 1 / 5
+     - 53,062 / 27,967 / 9,278
+     - 35,342 / 14,141 / 2,260
+   * - minutes a pass, router memory
+     - 25 to 42, 23 GB (8 threads)
+     - 3 to 14, 11 GB (12 threads)
+
+The router ran its 20 passes in 2 h 18 min and left 434 violations (pass by pass: 35,342,
+14,141, 13,385, 4,147, 2,859, 2,260, 1,988, 1,716, 1,431, 1,344, 1,047, 724, 674, 563, 526, 473,
+450, 1,817, 816, 446, 434; the router's rip-up of pass 17 added violations that the last two
+passes took back out). Most that are left lie under the SRAM row, where the eight SRAMs' read
+data meet the OA222 read multiplexer, whose select nets fan out to 24 cells::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+    Short               51      2     36      1     32      1      5
+    eolKeepOut          40      0     37      0     82      0      6
+
+The final stage then found 512 nets that shared their names with buffers: insert_buffer numbers
+buffers and nets apart, and the SRAM input buffers and their nets were both named sram_input.
+Sign-off's equivalence check could not read that netlist, and the SPEF lost those nets'
+parasitics. The final stage now renames such nets (commit 75f3867).
+
+Own checks on this final database: scan shift 4 of 4 chains intact (1,981 bits), four-state
+reset check passes, clock slew at most 78.6 ps (slow, an SRAM read clock; 0 of 9,961 clock pins
+over 80 ps at any corner and mode), SLVT 5.5% of 51,034 cells, skew 36.6 ps and insertion
+271.7 ps at SS, and the floorplan targets. The figures of sign-off's run are in the run table.
+
+How the run was made: make built each stage. Three later edits left the partition's commands as
+they were but changed files that every stage hashes (the settings file gained the route-only
+settings above, and the common script gained the top's hold-repair procedure and the tree script
+the top's pin hanging). The stage hashes of synthesis to detailed routing were then rewritten by
+hand for the new files, with make's own hash rule, rather than rebuilding stages whose commands
+had not changed. A clean checkout rebuilds them, and at another thread count placement may come
+out otherwise.

@@ -80,6 +80,26 @@ cell area.
      - --
      - 6,993
      - 04ee137, release depth 4
+   * - route-2
+     - uster_part
+     - global route
+     - -26.2
+     - -5,621
+     - +15.0
+     - 0
+     - --
+     - 7,602
+     - ddb87ac
+   * - signoff-part-1
+     - uster_part
+     - routed, extracted
+     - -40.3
+     - -2,487
+     - +11.4
+     - 0
+     - 434
+     - 7,550
+     - 75f3867
 
 Other runs that decided something:
 
@@ -108,6 +128,17 @@ xcheck-1 both levels    FAIL on the synthesized netlists: pfc_tx_valid unknown f
                         part_headroom's step register, which has no reset (commit 51281d1)
 scan-shift-1 stand-ins  every chain intact and of the stitched length: partition 4 of 4, top 36
                         of 36 (netlists written from global-route and placed databases)
+route-2 uster_part      routability-driven placement, tree without NDRs, M3 held back below the
+                        SRAM band: router 35,342 violations after pass 0 (53,062 in route-1), 434
+                        after 20 passes in 2 h 18 min at 12 threads, 11 GB (1a9c283 to 75f3867)
+signoff-part-1          whole run on the routed partition: 22 groups pass; routing, drc, lvs,
+                        slack, clocks fail, and record had no row yet; 26 minutes at -j 6 (75f3867)
+top-clock trials F-G    views of route-2's global route; F (pins with the registers) stopped at
+                        the hold buffer limit with -155.8 ps at partition inputs; G (pins hung by
+                        their views, 7bc53bd) within 33 ps of target, hold repair stopped again
+top-route-1 uster_top   global route on trial G's tree: 39 extra iterations to 0 overflow, setup
+                        -441.2 ps and hold -188.2 ps before repair; still repairing at the end of
+                        the session, so no detailed route (7bc53bd)
 ======================  ==========================================================================
 
 Records: `partition placement <partition-placement.rst>`_, `partition clock tree

@@ -22,8 +22,8 @@ passes) and has had a whole `signoff` run: 22 groups pass, and routing, drc, lvs
 -40.3 ps at SS) and clocks (62.5 ps at TT on 3 pins) fail, each listed in
 [signoff/pending](signoff/pending). Its own checks pass on the final database: scan shift, the
 four-state reset check, clock slew, and the targets. The top has been placed and given a clock
-tree on views of the partition's global route, and its global route was still repairing when
-this session ended: the top has no routed database, GDS or `signoff` run yet, and its clock
+tree on views of the partition's global route, and its global route was stopped in hold repair,
+whose first iteration had not ended after 35 minutes: the top has no routed database, GDS or `signoff` run yet, and its clock
 tree is open ([runs/top-clock-trials.rst](runs/top-clock-trials.rst)). RTL freeze is declared
 at commit 1a9c283 (see the plan's status section).
 

@@ -183,10 +183,15 @@ picture-part-final: $(PART)/final/final.gds
 CI := build/ci
 CI_STEPS := ci-top-function ci-part-function ci-part-flow ci-top-synth ci-coverage ci-selftests ci-early
 
+# The steps' own output is indented behind a bar, so that only the step lines and the count
+# stand at the start of a line (a runner's parser reads lines such as 'PASS' or 'ok' there).
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
-	@$(MAKE) --no-print-directory --output-sync=target -j6 -k ci-top-function ci-part-function ci-part-flow ci-top-synth ci-coverage ci-selftests; \
-	$(MAKE) --no-print-directory -k ci-early; \
+	@{ $(MAKE) --no-print-directory --output-sync=target -j6 -k ci-top-function ci-part-function ci-part-flow ci-top-synth ci-coverage ci-selftests; \
+	$(MAKE) --no-print-directory -k ci-early; } 2>&1 | sed -u 's/^/    | /'; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $(CI)/$$step.passed ]; then echo "ci step $$step: passed"; else echo "ci step $$step: failed"; fi; \
+	done; \
 	passed=$$(ls $(CI)/*.passed 2>/dev/null | wc -l); failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -8,8 +8,10 @@ read_db $dir/global.odb
 if {![grt::have_routes]} { error "route: $dir/global.odb holds no global routes" }
 set_routing_layers -signal M2-$max_layer -clock $clock_layers
 
-set options {}
-if {[info exists route_iterations]} { lappend options -droute_end_iter $route_iterations }
+# The router's own limit is 64 passes; a level that sets none gets 20, which bound the
+# partition's run to 2 h 18 min
+if {![info exists route_iterations]} { set route_iterations 20 }
+set options [list -droute_end_iter $route_iterations]
 detailed_route -output_drc $dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$options
 set violations [drt::detailed_route_num_drvs]
 write_db $dir/route.odb

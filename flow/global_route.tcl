@@ -44,12 +44,24 @@ estimate_parasitics -global_routing
 puts [format "route: first global route, %d overflowed gcells, setup %.1f ps, hold %.1f ps" \
   [overflow_count $dir/reports/congestion_first.rpt] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-# repair on the routed parasitics; hold again on the shift paths, as after the tree
+# Repair on the routed parasitics; hold again on the shift paths, as after the tree. A level
+# may repair on placement parasitics instead (route_repair_parasitics): with routed ones, every
+# repeater makes the router scan its whole grid again, which at the top (4 million gcell edges)
+# had not finished repair's first pass over 55,000 nets after ten minutes.
+proc repair_parasitics {} {
+  global route_repair_parasitics
+  if {[info exists route_repair_parasitics] && $route_repair_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+repair_parasitics
 repair_design -slew_margin [expr {int(ceil(100.0 * (1 - double($repair_slew_ps) / $max_slew_ps)))}]
 global_route_repaired $dir/reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
+repair_parasitics
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_hold $hold_margin_ps route
 global_route_repaired $dir/reports/congestion.rpt

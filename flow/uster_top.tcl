@@ -67,6 +67,8 @@ set max_slew_ps 150
 set repair_slew_ps 100
 set setup_margin_ps 0
 set hold_margin_ps 15
+# hold repair may add buffers up to 30% of the instances (the tool stops at 20% otherwise)
+set hold_buffer_percent 30
 
 # Clock tree. The partitions' port budgets count from the mean arrival of their own registers,
 # so each partition's clock pin must arrive earlier than the top's registers by the clock tree
@@ -75,7 +77,22 @@ set hold_margin_ps 15
 # registers instead, hold at the partition inputs missed by up to 156 ps and repair stopped at
 # its buffer limit. So the pins are taken off before the tree is built and hung on it after, each
 # by a buffer of its own, at the arrival that their view asks for (flow/block_clock.tcl).
-set block_clock_pin clk
+# The 74 clock gates are handled the same way: built alone, the builder put them on a macro tree
+# and clocked their banks 190 ps before the free registers. Each gate is moved to its bank, the
+# trees below the gates are built on their own nets, and each gate is hung on the free
+# registers' tree by a chain of buffers at the arrival that brings its bank to their mean.
+# Buffers every 50 um on the tree's long wires took the worst tree pin from 127 to 91 ps
+# of slew in a trial with the gates off. The tree gets no double-spaced rule: in the channels
+# the global router gave up that rule on the root nets only after nine rounds of rerouting.
+if {![info exists ::env(NO_GATE_HANG)]} { set gate_clock_buffer BUFx4f_ASAP7_75t_SL }
+set clock_gate_port clk
+set gate_clock_stages 8
+set clock_leaf_reach 60.0
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+if {[info exists ::env(GATE_STAGES)]} { set gate_clock_stages $::env(GATE_STAGES) }
+set cts_options {-distance_between_buffers 50 -apply_ndr none}
+if {[info exists ::env(CTS_EXTRA)]} { lappend cts_options {*}$::env(CTS_EXTRA) }
+if {![info exists ::env(BLOCKS_ON_TREE)]} { set block_clock_pin clk }
 set block_clock_port clk
 set block_clock_buffer BUFx12f_ASAP7_75t_SL
 set block_clock_view [file join $partition_dir uster_part_slow.lib]
@@ -87,8 +104,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 
-# routing
-set route_adjustment {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# Routing. The overflow of the first global route lies in the channels, where every wire
+# between two repeaters of one channel runs along it: 4,302 overflowed gcell edges on the held-
+# back layers, 1,950 with M4 to M7 whole, on the same tree (mostly M6). M2 and M3 carry the pins.
+set route_adjustment {M2 0.15 M3 0.05 M4 0 M5 0 M6 0 M7 0}
+set route_repair_parasitics placement
 
 # finishing; the partitions come from their own GDS, whose register files are empty cells
 set fill_cells {}

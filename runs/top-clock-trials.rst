@@ -106,3 +106,57 @@ along the south margin, up to 340 um and two partition channels away, which is w
 arrivals and the worst leaf slews are. Trial G's worst slew came from a tap 100 um from its pin;
 taps are now sought within 80 um. The top tree stays open: what is left is the gated banks'
 balance against the free registers, and the long leaf nets of the south margin.
+
+Trials H to L: the gates off the port's tree, hung like the partition pins
+--------------------------------------------------------------------------
+
+These ran on the placed top of top-place-2 (views of the partition's global route) and then on
+the top placed over the final partition views, with a scratch copy of flow/cts.tcl that stops
+before repair. Figures are at the tree stage, before any timing repair.
+
+Trial H took the 74 gates on ``clk`` off the clock net, built the trees below them on their own
+nets and the port's tree in one run of the builder (``-clk_nets``; a second run of the builder
+in one session stopped with CTS-0065), and hung each gate by one buffer within 80 um. The free
+registers' arrivals then spread over 424 to 550 ps at SS (mean 477), against 236 to 772 ps in
+trial G, but no tree net within reach was early enough for most gates, and the hung gates
+missed their targets by up to 222 ps.
+
+Trial I let each hung pin take a chain of buffers, one every 60 um, from any net of the tree.
+Taking the whole error into the next round made the gates swing from +107 to -75 ps; with 60%
+of it taken in, 10 of 74 gates were outside 12 ps after five rounds. Two faults showed in its
+reports:
+
+* the worst leaf slew, 223 ps, was a bank whose gate placement had left 100 um from its
+  registers (the builder put the bank's leaf buffers beside the gate): the gates are now moved
+  to the median of their banks before the tree is built;
+* a chain of seven buffers that met its target at SS came 136 ps early at FF, since a chain is
+  nearly all cell delay and the tree is much wire: the worst hold path of the real run
+  (``skid_data[40]`` to ``commit_length[37]``, -112 ps) went through it.
+
+Trial J set ``-distance_between_buffers`` on the builder, with the gates off: 50 um gave a worst
+tree slew of 91 ps (127 ps without), 40 um 143 ps and 30 um 113 ps. 50 um is kept.
+
+Trials K and L: with the partitions on the builder's macro tree instead of hung, their pins
+arrived 233 to 380 ps at SS against a target of 328 ps; hung by chains they came within 30 ps,
+except partition 0 (+110 ps), whose pin is 590 um from the clock port. With every tree pin
+counted, 140 to 150 were over 80 ps in every trial; the repair of long leaf nets (loads more than
+45 um from their driver get a buffer at their middle, 239 buffers) took that to 18 pins and
+91.5 ps, but put after the gates were hung it moved the banks again (hold endpoints at FF under
+15 ps: 5,043 against 4,067).
+
+=================  ============  ============  ===========  ==========  ===========
+trial              free regs     skew SS, ps   worst tree   pins over   hold ends
+                   SS, ps                      slew, ps     80 ps       under 15 ps
+=================  ============  ============  ===========  ==========  ===========
+G (before)         236 to 772    535           212          144         4,537
+H                  424 to 550    512           229          141         --
+first real run     --            340           272          153         4,067
+L                  --            535           91.5         18          5,043
+=================  ============  ============  ===========  ==========  ===========
+
+In every trial about 4,000 endpoints missed hold by more than the 15 ps margin before repair.
+Classified on trial J's tree (2,145 endpoints below zero), the largest groups are input ports
+into their edge registers: ``pfc_rx_time`` (475) and ``arr_desc`` (381), then the dequeue edge
+(174 + 53), then shift paths. Port budgets count from the registers' mean arrival, so an edge
+register clocked after the mean misses hold by the difference: the spread of the tree, not any
+one branch, is what costs the hold buffers.

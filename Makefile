@@ -18,7 +18,7 @@ COMMON := flow/platform.tcl flow/common.tcl
 PART_SETTINGS := flow/uster_part.tcl constraints/uster_part.*.sdc
 TOP_SETTINGS := flow/uster_top.tcl constraints/uster_top.*.sdc
 
-.PHONY: pictures ci ci-selftests ci-coverage ci-top-function ci-part-function ci-part-flow ci-top-synth ci-early help all part top synth-part floorplan-part place-part synth-top floorplan-top place-top \
+.PHONY: pictures picture-part-final picture-top-final ci ci-selftests ci-coverage ci-top-function ci-part-function ci-part-flow ci-top-synth ci-early help all part top synth-part floorplan-part place-part synth-top floorplan-top place-top \
 	check-part check-top early-part early-top release-depths clean-part clean-top FORCE \
 	cts-part route-part final-part cts-top route-top final-top bumps bumps-current signoff signoff-part signoff-top
 
@@ -177,6 +177,8 @@ pictures: $(PART)/place/place.odb $(TOP)/place/place.odb
 	LEVEL=uster_top OUT=$(TOP) STAGE=place PICTURE=runs/uster_top_place.png PICTURE_PIXELS=700 $(GUI) flow/image.tcl
 picture-part-final: $(PART)/final/final.gds
 	LEVEL=uster_part OUT=$(PART) STAGE=final PICTURE=runs/uster_part_final.png PICTURE_PIXELS=700 $(GUI) flow/image.tcl
+picture-top-final: $(TOP)/final/final.gds
+	LEVEL=uster_top OUT=$(TOP) STAGE=final PICTURE=runs/uster_top_final.png PICTURE_PIXELS=700 $(GUI) flow/image.tcl
 
 # continuous integration: the function checks of both levels beside the partition's flow,
 # then the early sign-off runs; the last line counts the steps

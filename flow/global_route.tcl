@@ -31,12 +31,6 @@ proc overflow_count {file} {
   return $count
 }
 
-proc global_route_repaired {report} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report
-}
-
 file delete {*}[glob -nocomplain $dir/reports/congestion*.rpt]
 pin_access
 global_route -congestion_report_file $dir/reports/congestion_first.rpt -allow_congestion -verbose
@@ -56,15 +50,28 @@ proc repair_parasitics {} {
     estimate_parasitics -global_routing
   }
 }
+# With placement parasitics the router hears of no new net while repair runs, and legalizing a
+# new buffer afterwards crashed it (addDirtyNet): so there, the incremental route is opened
+# before each repair instead of after it.
+proc repair_routed {script report} {
+  global route_repair_parasitics
+  set early [expr {[info exists route_repair_parasitics] && $route_repair_parasitics eq "placement"}]
+  if {$early} { global_route -start_incremental }
+  repair_parasitics
+  uplevel #0 $script
+  if {!$early} { global_route -start_incremental }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_parasitics
-repair_design -slew_margin [expr {int(ceil(100.0 * (1 - double($repair_slew_ps) / $max_slew_ps)))}]
-global_route_repaired $dir/reports/congestion_repair_design.rpt
-repair_parasitics
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_hold $hold_margin_ps route
-global_route_repaired $dir/reports/congestion.rpt
+repair_routed {
+  repair_design -slew_margin [expr {int(ceil(100.0 * (1 - double($repair_slew_ps) / $max_slew_ps)))}]
+} $dir/reports/congestion_repair_design.rpt
+repair_routed {
+  repair_timing -setup -setup_margin $setup_margin_ps
+  repair_hold $hold_margin_ps route
+} $dir/reports/congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
 check_legal
 

@@ -270,8 +270,9 @@ if {$top eq "uster_part"} {
   set p3 [dict get $boxes 3]
   set channel_x [um [expr {[$p1 xMin] - [$p0 xMax]}]]
   set channel_y [um [expr {[$p3 yMin] - [$p0 yMax]}]]
-  verdict [expr {abs($channel_x - $channel) < 0.5 && abs($channel_y - $channel) < 2.2}] \
-    [format "channels %.2f and %.2f um against %.1f" $channel_x $channel_y $channel]
+  # the specification allows channels of at most 12 um; the rows' grid may only make them narrower
+  verdict [expr {$channel_x <= $channel + 0.005 && $channel_y <= $channel + 0.005 && $channel_x > $channel - 0.5 && $channel_y > $channel - 2.2}] \
+    [format "channels %.2f and %.2f um, at most %.1f" $channel_x $channel_y $channel]
   set west [um [expr {[$p0 xMin] - [$die xMin]}]]
   set south [um [expr {[$p0 yMin] - [$die yMin]}]]
   set east [um [expr {[$die xMax] - [[dict get $boxes 2] xMax]}]]
@@ -302,10 +303,20 @@ if {$top eq "uster_part"} {
         if {[overlaps $box $nx $ny [$die xMax] [$die yMax]]} { incr in_notch }
       }
     }
+    # routed wires: every point of the net's paths (a path into the notch ends or turns there)
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set bbox [$wire getBBox]
-      if {[lindex $bbox 0] && [overlaps [lindex $bbox 1] $nx $ny [$die xMax] [$die yMax]]} { incr in_notch }
+      set decoder [odb::new_dbWireDecoder]
+      $decoder begin $wire
+      while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {$x > $nx && $y > $ny} {
+          incr in_notch
+          break
+        }
+      }
+      odb::delete_dbWireDecoder $decoder
     }
   }
   foreach bterm [signal_bterms] {

@@ -36,6 +36,23 @@ scheme = "reset"
 from = ["rst_n", "mgmt_rst_n"]
 reason = "outside reset pins, each into its own reset synchronizer"
 
+# the register bridge's four-phase handshake (the plan's clocks section): each handshake signal
+# crosses through a lib_sync2, and the command and read data are held while the other side takes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_busy", "u_bridge.core_done", "u_bridge.request"]
+reason = "handshake: request into clk, busy and done into mgmt_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_we", "u_bridge.held_addr", "u_bridge.held_wdata"]
+reason = "command held on mgmt_clk from acceptance until the handshake ends; clk loads it only once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+reason = "read data held on clk from done until the request falls; mgmt_clk loads reg_rdata only once its synchronized done is seen"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -1054,6 +1054,7 @@ module uster_tb;
     reset_edges = 0;
     repeat (CORE_RESET_MIN + 4) @(posedge clk);
     repeat (MGMT_RESET_MIN + 1) @(posedge mgmt_clk);
+    $asserton(0, dut);
     checks_on = 1;
     @(negedge mgmt_clk);
     mgmt_rst_n = 1;
@@ -1170,7 +1171,12 @@ module uster_tb;
 
   longint watchdog_cycles;
 
+  // The design's own assertions wait for the reset to reach every register. At power-up the
+  // top's reset tree (plain flip-flops after the synchronizer) holds random values in a gate-level
+  // run, so a partition can see its reset high for the first cycles, before any reset, and its
+  // invariants do not hold yet.
   initial begin
+    $assertoff(0, dut);
     #0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;

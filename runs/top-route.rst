@@ -1,0 +1,87 @@
+Top layout
+==========
+
+Run top-route-2: the top built by make from synthesis to GDS over the final views of the routed
+partition (route-2), with the flow of commit c68be2b and the repair fix that follows it
+(the global-route stage's crash, below). The partition's stages were not run again.
+
+Clock tree (stage cts)
+----------------------
+
+The 74 gates on ``clk`` were moved to the median of their banks and taken off the clock net, the
+trees below them were built on their own nets in the builder's run for the clock ports, and 77
+buffers went on leaf nets with loads more than 60 um from their driver. Each gate and each
+partition pin was then hung by a chain of buffers at its measured arrival (flow/block_clock.tcl).
+After five rounds 28 gates were still more than 12 ps from their target, most within 40 ps;
+partition 0's pin stayed 110 ps late, since its pin is 590 um from the clock port and no tree net
+reaches it early enough, and the others came within 42 ps.
+
+=============================  =============  ==============
+figure (SS unless named)       tree only      after repair
+=============================  =============  ==============
+setup WNS                      -195.1 ps      -6.2 ps
+hold WNS at FF                 -132.1 ps      +13.7 ps
+hold endpoints under 15 ps     4,125          14
+hold buffers                   --             12,252
+register insertion, mean/max   531.2/655.0    same tree
+skew, every tree pin           436.6 ps       same tree
+worst tree pin slew            86.0 ps        same tree
+tree pins over 80 ps           16             same tree
+cells                          41,496         53,888
+=============================  =============  ==============
+
+Hold repair used 12,252 buffers, under the 30% limit set for the top; with the tool's 20% it had
+stopped at 10,406 in the run before. The hold buffers are 23% of the top's cells, far above the
+8% of standard-cell area that Stepping B allows for its own.
+
+Global route (stage route)
+--------------------------
+
+With M4 to M7 whole and no double-spaced rule on the tree, the first global route reached no
+overflow after 8 extra iterations, and the whole route took 2 min 52 s (39 iterations and 1 h 41
+min in top-route-1). Repair on the routed parasitics did not end its first pass over 55,000 nets
+in ten minutes: a stack sample showed the router scanning its whole grid for every repeater
+(``FastRouteCore::getOverflow3D`` under ``EstimateParasitics::ensureWireParasitic``). So the top
+repairs on placement parasitics after routing (``route_repair_parasitics``). The first such run
+crashed in legalization (``GlobalRouter::addDirtyNet``), since the router had not heard of the
+154 new buffers; the incremental route is now opened before that repair.
+
+==========================  ==============
+figure, routed parasitics   after repair
+==========================  ==============
+overflowed gcells           0
+setup WNS (SS)              -45.2 ps, TNS -428.5 ps
+hold WNS (FF)               -36.8 ps, 1,472 endpoints under 15 ps
+worst tree pin slew         174.8 ps (a gate chain's buffer input)
+tree pins over 80 ps        61
+cells                       54,056
+==========================  ==============
+
+The repair, working on placement parasitics, judged hold met; on the routed parasitics 1,472
+endpoints are under the margin. The worst slews are inputs of chain buffers that legalization
+moved out of the partitions they were interpolated across.
+
+Detailed route and final stage
+------------------------------
+
+The router ran its 20 passes in 1 h 32 min at 12 threads (11.3 GB at peak); its violations fell
+26,447 (pass 0), 8,602, 7,860, 2,973, 1,988, ..., 706 (pass 9), 144 (pass 12), 46 (pass 14),
+33 and 21. The 21 left are metal spacing, end-of-line spacing and shorts on M2 to M6, in three
+spots: the south-east corner of the east margin (x 530 to 536 um, y 9 to 12 um), the channel
+mouth at (503, 123) and the crossing at (357, 236) beside the notch.
+
+The final stage (fill, names, GDS with the partitions' GDS merged, extraction) gives, on the
+extracted parasitics:
+
+==========================  ==============================================
+figure                      final (extracted, flow's own report)
+==========================  ==============================================
+setup WNS (SS)              -102.4 ps, TNS -2,685 ps
+hold WNS (FF)               -65.0 ps, 2,460 endpoints under 15 ps
+data slew over 150 ps       101 pins
+worst tree pin slew         178.0 ps (the same chain buffer), 47 pins over 80 ps
+register insertion          mean 555.4 ps, max 724.9 ps at SS
+==========================  ==============================================
+
+Setup lost 57 ps from global route to extraction, and hold 28 ps. The picture of the routed top
+is runs/uster_top_final.png (M6 in blue along the channels, M7 in pink across the partitions).

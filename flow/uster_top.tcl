@@ -76,7 +76,8 @@ set hold_buffer_percent 30
 # tree as well (the banks behind them 170 ps before the rest); with the pins balanced with the
 # registers instead, hold at the partition inputs missed by up to 156 ps and repair stopped at
 # its buffer limit. So the pins are taken off before the tree is built and hung on it after, each
-# by a buffer of its own, at the arrival that their view asks for (flow/block_clock.tcl).
+# by a short chain of buffers of its own, at the arrival that their view asks for
+# (flow/block_clock.tcl).
 # The 74 clock gates are handled the same way: built alone, the builder put them on a macro tree
 # and clocked their banks 190 ps before the free registers. Each gate is moved to its bank, the
 # trees below the gates are built on their own nets, and each gate is hung on the free
@@ -84,6 +85,8 @@ set hold_buffer_percent 30
 # Buffers every 50 um on the tree's long wires took the worst tree pin from 127 to 91 ps
 # of slew in a trial with the gates off. The tree gets no double-spaced rule: in the channels
 # the global router gave up that rule on the root nets only after nine rounds of rerouting.
+# NO_GATE_HANG, GATE_STAGES, CTS_EXTRA and BLOCKS_ON_TREE in the environment switch these off or
+# change them for trials (runs/top-clock-trials.rst); the flow sets none of them.
 if {![info exists ::env(NO_GATE_HANG)]} { set gate_clock_buffer BUFx4f_ASAP7_75t_SL }
 set clock_gate_port clk
 set gate_clock_stages 8

@@ -11,47 +11,58 @@ into a dynamic threshold and decodes the register port. The specification is
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed partition](runs/uster_part_final.png)
+![routed top](runs/uster_top_final.png)
 
-The routed partition (run route-2): the SRAM row on the north edge with its pin channels, logic
-below, all pins on the south edge; the wires in red are on M5.
+The routed top (run top-route-2): the eight partitions in an L around the empty notch, M6 (blue)
+along the channels and M7 (pink) across the partitions. The routed partition is in
+[runs/uster_part_final.png](runs/uster_part_final.png).
 
-**Status: not signed off.** Figures are from the layout of commit 75f3867 and the sign-off run
-signoff-part-1 on it. The partition is routed to GDS (434 router violations left after 20
-passes) and has had a whole `signoff` run: 22 groups pass, and routing, drc, lvs, slack (setup
--40.3 ps at SS) and clocks (62.5 ps at TT on 3 pins) fail, each listed in
-[signoff/pending](signoff/pending). Its own checks pass on the final database: scan shift, the
-four-state reset check, clock slew, and the targets. The top has been placed and given a clock
-tree on views of the partition's global route, and its global route was stopped in hold repair,
-whose first iteration had not ended after 35 minutes: the top has no routed database, GDS or `signoff` run yet, and its clock
-tree is open ([runs/top-clock-trials.rst](runs/top-clock-trials.rst)). RTL freeze is declared
-at commit 1a9c283 (see the plan's status section).
+**Status: not signed off.** Partition figures are from the layout of commit 75f3867 and the
+sign-off run signoff-part-1 on it; top figures from run top-route-2 (the top built by make over
+the partition's final views, flow of commit 717728e) and the sign-off run signoff-top-1 on it.
+Both levels are routed to GDS and have had a whole `signoff` run.
+
+- Partition: 22 groups pass; routing (434 router violations), drc, lvs, slack (setup -40.3 ps
+  at SS) and clocks (62.5 ps at TT on 3 pins) fail.
+- Top: 16 groups pass, among them equiv, rtl, bench, coverage, corners, grid, macros and sdc.
+  Failing: slack (setup -50.9 ps at SS, hold -65.0 ps at FF on 1,115 endpoints), clocks (port
+  skew 156.6 ps), electrical (101 data pins over 150 ps), routing and lvs (21 router violations,
+  3 shorts). Power and IR stop on a locked limit that names the SRAMs, which at the top lie inside
+  the partitions. Crossings and gatesim failed in the whole run and pass in runs of their own
+  after two fixes (the bridge's crossings listed; the bench holds the design's assertions until
+  the reset has reached every register).
+
+Every miss is listed in [signoff/pending](signoff/pending). Own checks: scan shift passes at both
+levels (4 and 36 chains), the four-state reset check passes at both; clock slew and the targets
+pass on the partition and fail on the top (skew 273 ps, insertion 725 ps, 47 clock pins over 80
+ps, channels of 12.31 and 13.23 um). RTL freeze is declared at commit 1a9c283 (see the plan's
+status section).
 
 ## Targets and results
 
 Figures come from the runs named; the run table ([runs/runs.rst](runs/runs.rst)) gives the
 commit of each. The partition's figures come from sign-off's run on its extracted layout
 (signoff-part-1, layout of commit 75f3867), which reads the SRAM's typical-only view, so paths
-through the SRAM are estimates. The top's come from placement, or from trials on views of the
-partition's global route, and are estimates.
+through the SRAM are estimates. The top's come from its sign-off run signoff-top-1 on the layout
+of top-route-2, or from the project's own checks on that layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition -40.3 ps, 436 of 16,621 endpoints, 2.49 ns in all (routed, extracted); top +0.8 ps placed, -56.5 ps after its tree in trial G | signoff-part-1, top-place-2 (retimed), top-clock trial G |
-| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.4 ps (routed, extracted); top -84.7 ps after its tree, repair stopped at its buffer limit | signoff-part-1, top-clock trial G |
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition -40.3 ps, 436 of 16,621 endpoints (routed, extracted); top -50.9 ps, 25 of 15,689 endpoints | signoff-part-1, signoff-top-1 |
+| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.4 ps; top -65.0 ps on 1,115 endpoints (12,252 hold buffers) | signoff-part-1, signoff-top-1 |
 | register clock | 100 MHz, asynchronous | constrained; bridge crossing bounded by set_max_delay | early-1 |
 | port budgets | arrivals 500 ps, dequeues 590, PFC in 420, PFC out 530, register port 4.0 ns | in the SDC; sign-off's early sdc check passes | early-1 |
-| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: electrical passes; clock pins at most 78.6 ps at SS (own check, every pin), but 62.5 ps at TT on 3 register pins against sign-off's 60; top clock 212 ps in trials | signoff-part-1, route-2, top-clock trial G |
-| Vt mix | SLVT at most 25% of cells | partition 5.5% of 51,034 cells; top 5.6% in trial G | route-2, top-clock trial G |
+| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: electrical passes, clock pins at most 78.6 ps at SS but 62.5 ps at TT on 3 pins against sign-off's 60; top: 101 data pins over 150 ps, 47 clock pins over 80 ps at SS (worst 178 ps) | signoff-part-1, route-2, signoff-top-1, own-checks-top-1 |
+| Vt mix | SLVT at most 25% of cells | partition 5.5% of 51,034 cells; top 5.9% of 54,056 | route-2, own-checks-top-1 |
 | partition outline | 1.6:1 at 52% starting utilization | 160.1 x 100.2 um, 1.598, 51.9% (57.3% placed) | place-4 |
-| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5: 434 router violations, most of them under the SRAM row; sign-off traced 26 shorts and 43 DRC markers in 6 rules (the markers all under SRAMs 0 to 3); top global route 0 overflow after 39 extra iterations | route-2, signoff-part-1 |
-| channels | at most 12 um | 12 um | top-place-2 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29% VDD, 0.25% VSS (fed over its M5 pins); top not run; its bump sources (16 um, on M9) are generated | signoff-part-1 |
+| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5: 434 router violations (26 shorts, 43 DRC markers in 6 rules), mostly under the SRAM row; top routed on M2-M7: 21 router violations, 3 shorts | route-2, signoff-part-1, top-route-2, signoff-top-1 |
+| channels | at most 12 um | 12.31 um between columns, 13.23 um between rows (the partitions snapped up to the grid) | own-checks-top-1 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29% VDD, 0.25% VSS (fed over its M5 pins); top: sign-off stops on the locked SRAM power limit before IR, so no figure and no sum | signoff-part-1, signoff-top-1 |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
 | size | about 23,000 cells per partition, 14,000 at the top | 40,300 per partition, 17,105 at the top (synthesis) | place-4, release-depths |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-1, mutants-3 |
 | coverage | 90% of lines and branches at each level | partition 100% and 100%, top 100% and 98.0% | signoff-part-1, coverage-1 |
-| clock skew, insertion | 60 ps, 350 ps within a level (plan) | partition 36.6 ps, 271.7 ps at SS (own check on the final database); top register arrivals 236 to 772 ps in trial G | route-2, top-clock trial G |
+| clock skew, insertion | 60 ps, 350 ps within a level (plan) | partition 36.6 ps, 271.7 ps at SS; top clk 273.1 ps, 724.9 ps at SS (mgmt_clk 40.0 ps, 247.5 ps) | route-2, own-checks-top-1 |
 | Stepping B | hold 10 ps, data transition 100 ps | not started | -- |
 
 ## Closed and open
@@ -59,26 +70,32 @@ partition's global route, and are estimates.
 Closed: the specification and interface document, the review table, the full RTL of both
 levels (frozen at commit 1a9c283), the reference model and the self-checking top-level
 testbench (twelve runs, all passing, including the sustained-rate run) with mutants above the
-bar at both levels, constraints for both modes at both levels, the flow through placement at both
-levels with scan stitched by location, the floorplan check, the partition's layout to GDS with
-its views written one corner a session, and the partition's whole `signoff` run. On the
-partition's final database the own checks pass: scan shift (4 of 4 chains), the four-state reset
-check (both levels pass on their synthesized netlists too), clock slew at every clock pin, and
-the targets (SLVT share, skew, insertion, floorplan).
+bar at both levels, constraints for both modes at both levels, scan stitched by location at both
+levels, the floorplan check, both levels' layouts to GDS (the partition's views written one
+corner a session), and a whole `signoff` run on each level. The own checks that pass on the final
+databases: scan shift (4 of 4 partition chains, 36 of 36 at the top), the four-state reset check
+at both levels, and on the partition clock slew at every clock pin and the targets (SLVT share,
+skew, insertion, floorplan).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 - the partition is 1.75 times and the top 1.2 times the planned cell count;
 - the partition's routing, DRC and LVS (434 router violations, 26 shorts, 43 DRC markers, mostly
   at the SRAM read multiplexer), setup at SS (-40.3 ps) and clock slew at TT (62.5 ps on 3 pins
   against 60);
-- the top: its clock tree (trial G, with the partition pins hung by their views: register
-  arrivals 236 to 772 ps, hold repair stopped at its limit), its global route, which needed 40
-  extra iterations, and with them its routed database, GDS, IR, and a whole `signoff` run;
-- flat timing, the IR sum of the two levels and the top's own checks have not run, for want of
-  the top's layout;
+- the top's clock tree: clk skew 273 ps and insertion 725 ps at SS against the plan's 60 and 350,
+  port skew 157 ps, 47 clock pins over 80 ps, 12,252 hold buffers; with it the top's setup
+  (-50.9 ps) and hold (-65.0 ps at FF), and 101 data pins over 150 ps
+  ([runs/top-clock-trials.rst](runs/top-clock-trials.rst), [runs/top-route.rst](runs/top-route.rst));
+- the top's 21 router violations (3 shorts) and its channels of 12.31 and 13.23 um;
+- the top's power, IR and so the IR sum of the two levels: sign-off stops on the locked SRAM
+  power figure, since the SRAMs are not macros of the top's layout;
+- flat timing across the hierarchy fails with both levels (setup -51.0 ps, hold -75.0 ps), and
+  reads hold 10 to 15 ps worse than the top through the partition's views (flat-timing-1);
+- no ECO has run on either routed database;
 - `make signoff` has not run from a clean checkout: the partition's stages were run through make
-  one by one in this build (see runs/partition-route.rst), and the top's through a scratch script
-  on views of the partition's global route.
+  one by one in this build, and its stage hashes, and the top's after a comment change, were
+  rewritten by make's rule where the commands had not changed (runs/partition-route.rst,
+  runs/top-route.rst).
 
 ## Building and testing
 
@@ -99,8 +116,8 @@ top's netlist. `make help` lists the flow's stages; each stage keeps its databas
 own checks: the scan shift simulation through every chain (`scripts/scan_shift.py`), the
 four-state reset check in Icarus (`scripts/xcheck/`), the clock slew at every clock pin at each
 corner and mode (`scripts/check_clock_slew.tcl`), the targets `signoff` does not measure, flat
-timing across the hierarchy, the IR drops of both levels added, and coverage. It has not yet
-completed, since the top has not been routed.
+timing across the hierarchy, the IR drops of both levels added, and coverage. It has not been
+run whole from a clean checkout; its steps have run one by one in this build.
 
 Tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator, GNU make, Python 3, and OpenROAD Flow Scripts' ASAP7 platform at `$FLOW_HOME`

@@ -122,3 +122,42 @@ Flat hold is 10 to 15 ps worse than the top read through the partition's views, 
 10 ps the check allows: the views hide part of the hold at the partition outputs (the worst flat
 path starts at partition 5's ``pool_usage[16]`` register). The flat sessions report 1,541 drivers
 without parasitics; they were not traced further.
+
+Sign-off (signoff-top-1)
+------------------------
+
+``make signoff-top`` on top-route-2, 72 minutes at -j 6 (drc alone 70 minutes over 389 of the
+die's 1,944 windows). The tool's lines, shortened:
+
+.. code-block:: text
+
+   PASS  lock size structure equiv design bench placement coverage parasitics rtl corners
+         grid macros exceptions constrained sdc mutants goals
+   FAIL  crossings    84 crossings with no [[crossing]] entry (the register bridge)
+   FAIL  gatesim      0 of 24: part_admit.sv:604 usage_exact failed at 1 ns in every run
+   FAIL  electrical   slew/func/SS: 101 pins over; worst wire50017/A 0.2462 ns (at most 0.15)
+   FAIL  slack        setup/func/SS -0.050949 ns, 25 of 15689 endpoints;
+                      hold/func/FF -0.064952 ns, 1115 of 15605 endpoints
+   FAIL  clocks       port_skew/func/SS/clk 0.15655 ns (at most 0.0588), 798 of 2808 port
+                      registers; slew/func/TT 65.88 ps (at most 60), 26 of 6614 pins
+   ERROR power, ir    power.macro_mw: fakeregfile_128x64 must be a macro of the layout
+   FAIL  lvs          2 shorts; routing: 3 shorts and 18 other rule hits in three spots
+   FAIL  drc          9 rules beyond a stock block's: M6.W.2 (859), M5.W.3 (96), M4.W.3 (90),
+                      M4.S.2 (38), M4.AUX.3 (8), V4.S.1-2-3 (7), M4.S.1 (6), M5.S.2, M6.S.2
+   FAIL  levels       uster_part's report says FAIL
+   ERROR record       runs/signoff.csv has no row for uster_top
+
+Two failures were the project's, and are mended: the bridge's handshake had no [[crossing]]
+entries (a run of crossings alone then passed, 6 of 6), and the gate-level runs failed because
+the top's reset tree, plain flip-flops after the synchronizer, holds random values at power-up,
+so a partition saw its reset high in the first cycles and its invariant assertion fired before
+any reset. The bench now holds the design's assertions until the reset has reached every
+register; bench and gatesim alone then passed (16 and 24 of 24). The whole run has not been
+repeated.
+
+The own checks on the same layout: scan shift of all 36 chains intact (2,172-bit sequences),
+four-state reset PASS (1,143 samples known to 328 ns), clock slew FAIL (47 of 9,271 pins over 80
+ps at SS, worst 178 ps at a gate chain's buffer), targets FAIL (clk skew 273.1 ps and insertion
+724.9 ps at SS; SLVT 5.9% and mgmt_clk pass), floorplan FAIL only on the channels (12.31 and
+13.23 um), the notch empty of cells, rows, grid and routed wires; IR sum FAIL, since the top has
+no IR figure.

@@ -24,13 +24,15 @@ Both levels are routed to GDS and have had a whole `signoff` run.
 
 - Partition: 22 groups pass; routing (434 router violations), drc, lvs, slack (setup -40.3 ps
   at SS) and clocks (62.5 ps at TT on 3 pins) fail.
-- Top: 16 groups pass, among them equiv, rtl, bench, coverage, corners, grid, macros and sdc.
-  Failing: slack (setup -50.9 ps at SS, hold -65.0 ps at FF on 1,115 endpoints), clocks (port
-  skew 156.6 ps), electrical (101 data pins over 150 ps), routing and lvs (21 router violations,
-  3 shorts). Power and IR stop on a locked limit that names the SRAMs, which at the top lie inside
-  the partitions. Crossings and gatesim failed in the whole run and pass in runs of their own
-  after two fixes (the bridge's crossings listed; the bench holds the design's assertions until
-  the reset has reached every register).
+- Top: 18 groups pass, among them equiv, rtl, bench, mutants, coverage, corners, grid, macros,
+  sdc and goals (850.3 M descriptors/s each way). Failing: slack (setup -50.9 ps at SS, hold
+  -65.0 ps at FF on 1,115 endpoints), clocks (port skew 156.6 ps), electrical (101 data pins over
+  150 ps), routing, lvs and drc (21 router violations, 3 shorts, 9 deck rules beyond a stock
+  block's), levels (the partition fails) and record (no top row recorded yet). Power and IR stop
+  on a locked limit that names the SRAMs, which at the top lie inside the partitions. Crossings
+  and gatesim failed in the whole run and pass in runs of their own after two fixes (the
+  bridge's crossings listed; the bench holds the design's assertions until the reset has reached
+  every register). The run took 72 minutes at -j 6, 70 of them in drc.
 
 Every miss is listed in [signoff/pending](signoff/pending). Own checks: scan shift passes at both
 levels (4 and 36 chains), the four-state reset check passes at both; clock slew and the targets

@@ -353,6 +353,14 @@ corner. Within each level the skew between register clock pins is held to 60 ps 
 insertion delay to 350 ps, so that the port budgets above keep their margin. Clock gating uses ``ICGx1`` cells inserted by Yosys ``clockgate``, with their test enable
 tied to ``scan_en``, and the two ``ICGx1`` cells of each SRAM wrapper.
 
+As built at the top (flow/block_clock.tcl): the eight partition clock pins and the 74 clock gates
+on ``clk`` are taken off the clock net before the tree is built. Each gate is first moved to the
+middle of the registers it clocks, and the tree below each gate is built on its own net. The
+free registers get the builder's tree, and then each gate and each partition pin is fed by a
+short chain of buffers from the tree net whose measured arrival brings its registers to the free
+registers' mean: for a partition pin, that mean less the clock tree path of its timing view.
+This structure does not yet meet the skew and insertion figures above (see the README).
+
 Resets
 ------
 

@@ -87,7 +87,7 @@ route-part: $(PART)/route/route.odb
 final-part: $(PART)/final/final.gds
 
 $(PART)/cts/inputs.hash: $(PART)/place/place.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/block_clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/cts/cts.odb: $(PART)/cts/inputs.hash
 	$(call run,$(OPENROAD) flow/cts.tcl,uster_part,cts)
 
@@ -136,7 +136,7 @@ route-top: $(TOP)/route/route.odb
 final-top: $(TOP)/final/final.gds
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/place.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/block_clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/block_clock.tcl flow/tree_hung.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 	$(call run,$(OPENROAD) flow/cts.tcl,uster_top,cts)
 

@@ -87,6 +87,7 @@ set hold_buffer_percent 30
 # the global router gave up that rule on the root nets only after nine rounds of rerouting.
 # NO_GATE_HANG, GATE_STAGES, CTS_EXTRA and BLOCKS_ON_TREE in the environment switch these off or
 # change them for trials (runs/top-clock-trials.rst); the flow sets none of them.
+set clock_tree_script flow/tree_hung.tcl
 if {![info exists ::env(NO_GATE_HANG)]} { set gate_clock_buffer BUFx4f_ASAP7_75t_SL }
 set clock_gate_port clk
 set gate_clock_stages 8

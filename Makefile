@@ -136,7 +136,7 @@ route-top: $(TOP)/route/route.odb
 final-top: $(TOP)/final/final.gds
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/place.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/block_clock.tcl flow/tree_hung.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/block_clock.tcl flow/tree_trunk.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 	$(call run,$(OPENROAD) flow/cts.tcl,uster_top,cts)
 

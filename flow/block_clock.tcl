@@ -1,10 +1,10 @@
-# Clock pins of hardened blocks, hung on the register tree by their own insertion delay.
+# Procedures for the top's clock tree (flow/tree_trunk.tcl): the partitions' clock pins and the
+# clock gates taken off the port's net before the tree is built, the arrivals they are hung by,
+# and the repair of long leaf nets.
 #
 # The tree builder puts hardened blocks on a macro tree of their own, and takes the clock gates
-# with them. So the blocks' clock pins are taken off the clock net before the tree is built, and
-# afterwards each is driven by a buffer of its own beside the pin, fed from the point of the
-# built tree whose arrival, with the buffer, lets the block's own registers (pin arrival plus the
-# view's clock tree path) be clocked with the mean of the top's registers.
+# with them; a partition's own registers (pin arrival plus the view's clock tree path) are to be
+# clocked with the mean of the top's registers.
 
 # the mean of a view's max_clock_tree_path values, in ps (the views are written in ps)
 proc view_clock_tree_path {lib} {
@@ -31,183 +31,10 @@ proc detach_block_clocks {pin_name} {
   return $detached
 }
 
-# nets of the built tree reached from the clock port through buffers only, with the arrival at
-# their driver's output, its location, and the registers they clock
-proc ungated_tree_nets {port} {
-  set nets [list [[[block] findBTerm $port] getNet]]
-  set found {}
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lassign [$iterm getAvgXY] ok x y
-        lappend found [list $net [get_property $pin arrival_max_rise] $x $y]
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $found
-}
-
-proc register_arrival_mean {port} {
-  set sum 0.0
-  set count 0
-  foreach item [clock_tree_pins] {
-    lassign $item kind name
-    if {$kind ne "register"} continue
-    set pin [get_pins $name]
-    if {[get_property [lindex [get_property $pin clocks] 0] name] ne $port} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-# Each pin hung on the tree gets a chain of buffers of its own, from the tree net with the best
-# predicted arrival: a buffer beside the net's driver, and one more every 60 um of the way to the
-# pin, so that no stage drives a long wire and the tree net keeps its slew. The prediction (the
-# driver's output arrival and about 26 ps a stage) is checked by timing after every pin is hung.
-# A pin that is off by more than 12 ps is hung again, with 60% of its error taken into its
-# prediction. Each
-# item is {instance pin target_command error_command}: the first returns the pin's target arrival,
-# the second, given the instance, how late its registers are clocked against theirs; both are
-# asked again each round, since the chains' load moves the tree.
-proc hang_clock_pins {items port master prefix {max_stages 2}} {
-  set stage_um 60.0
-  set stage_ps 26.0
-  set candidates [ungated_tree_nets $port]
-  set correction [dict create]
-  set chains [dict create]
-  for {set round 0} {$round < 5} {incr round} {
-    set index 0
-    set moved 0
-    foreach item $items {
-      lassign $item inst pin_name target_command
-      set name [$inst getName]
-      set iterm [$inst findITerm $pin_name]
-      if {[dict exists $chains $name] && [dict get $chains $name settled]} { incr index; continue }
-      set target [{*}$target_command]
-      lassign [$iterm getAvgXY] ok px py
-      set offset [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
-      set best ""
-      set best_cost 1e9
-      foreach candidate $candidates {
-        lassign $candidate net arrival x y
-        # never on another hung pin's own chain
-        if {[string match ${prefix}_* [$net getName]] || [string match clkbuf_*_net_* [$net getName]]} continue
-        set distance [um [expr {abs($x - $px) + abs($y - $py)}]]
-        set stages [expr {max(1, int(ceil($distance / $stage_um)))}]
-        # A long chain is mostly cell delay, and the tree mostly wire: a chain of seven that met
-        # its target at SS came 136 ps early at FF. So chains stay short.
-        if {$stages > $max_stages} continue
-        set predicted [expr {$arrival + $stages * $stage_ps + $offset}]
-        set cost [expr {abs($predicted - $target) + 0.02 * $distance}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $candidate $stages]
-        }
-      }
-      if {$best eq ""} {
-        # nothing within reach: the nearest net of the tree
-        set nearest 1e18
-        foreach candidate $candidates {
-          lassign $candidate net arrival x y
-          if {[string match ${prefix}_* [$net getName]] || [string match clkbuf_*_net_* [$net getName]]} continue
-          set distance [um [expr {abs($x - $px) + abs($y - $py)}]]
-          if {$distance < $nearest} {
-            set nearest $distance
-            set best [list $candidate [expr {max(1, int(ceil($distance / $stage_um)))}]]
-          }
-        }
-      }
-      lassign $best candidate stages
-      lassign $candidate net arrival tx ty
-      # the old chain goes
-      if {[dict exists $chains $name]} {
-        foreach buffer [dict get $chains $name buffers] {
-          foreach term [$buffer getITerms] {
-            set old [$term getNet]
-            if {$old ne "NULL" && [string match ${prefix}_* [$old getName]]} { $term disconnect }
-          }
-          odb::dbInst_destroy $buffer
-        }
-        foreach old_net [dict get $chains $name nets] {
-          if {[[block] findNet $old_net] ne "NULL"} { odb::dbNet_destroy [[block] findNet $old_net] }
-        }
-        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-        incr moved
-      }
-      set buffers {}
-      set nets {}
-      set from $net
-      for {set i 0} {$i < $stages} {incr i} {
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] "${prefix}_${index}_r${round}_$i"]
-        set fraction [expr {double($i) / $stages}]
-        $buffer setLocation [expr {round($tx + $fraction * ($px - $tx))}] [expr {round($ty + $fraction * ($py - $ty))}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $from
-        set to [odb::dbNet_create [block] "${prefix}_${index}_r${round}_net_$i"]
-        $to setSigType CLOCK
-        [$buffer findITerm Y] connect $to
-        lappend buffers $buffer
-        lappend nets [$to getName]
-        set from $to
-      }
-      $iterm connect $from
-      dict set chains $name [dict create buffers $buffers nets $nets settled 0]
-      incr index
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    set worst 0.0
-    foreach item $items {
-      lassign $item inst pin_name target_command command
-      set name [$inst getName]
-      set error [{*}$command $inst]
-      dict set chains $name settled [expr {abs($error) <= 12.0}]
-      if {abs($error) <= 12.0} continue
-      # only part of the error is taken in, since every chain's load moves the others
-      set previous [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
-      dict set correction $name [expr {$previous + 0.6 * $error}]
-      set worst [expr {max($worst, abs($error))}]
-      puts [format "clock hang: round %d, %s %+.1f ps from target" $round $name $error]
-    }
-    puts [format "clock hang: round %d, %d pins by %s, worst unsettled %.1f ps from target" $round [llength $items] $prefix $worst]
-    if {$worst <= 12.0} break
-  }
-}
-
-proc block_pin_error {pin_name target inst} {
-  return [expr {[get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise] - $target}]
-}
-
-proc attach_block_clocks {detached pin_name port master lib {register_mean ""}} {
-  set inside [view_clock_tree_path $lib]
-  if {$register_mean eq ""} { set register_mean [register_arrival_mean $port] }
-  set target [expr {$register_mean - $inside}]
-  puts [format "block clock: registers' mean arrival %.1f ps, view's clock tree path %.1f ps, pin target %.1f ps" \
-    $register_mean $inside $target]
-  set items [lmap item $detached {
-    list [lindex $item 0] $pin_name [list expr $target] [list block_pin_error $pin_name $target]
-  }]
-  hang_clock_pins $items $port $master clkbuf_block 8
-}
-
 # Clock gates of the top. With the gates on the clock net, the builder put them on its macro tree
 # and clocked their banks about 190 ps before the free registers. So the trees below the gates
-# are built first, on their own nets; then the gates' clock pins are taken off, the free
-# registers get their tree, and each gate is hung on it like a block pin, at the arrival that
-# brings its bank to the free registers' mean.
+# are built on their own nets, with the gates off the port's net, and each gate is hung on the
+# trunk at the arrival that brings its bank to the free registers' mean.
 proc gate_insts {} {
   set gates {}
   foreach inst [[block] getInsts] {
@@ -263,23 +90,6 @@ proc free_register_mean {port} {
   return [bank_arrival_mean [[[block] findBTerm $port] getNet]]
 }
 
-proc gate_bank_error {port inst} {
-  set mean [bank_arrival_mean [[$inst findITerm GCLK] getNet]]
-  if {$mean eq ""} { error "gate clock: no clocked register behind [$inst getName]" }
-  return [expr {$mean - [free_register_mean $port]}]
-}
-
-proc gate_target {port inside} {
-  return [expr {[free_register_mean $port] - $inside}]
-}
-
-# Gates are hung with a first guess of their own path (the gate and its bank's tree, about 85
-# ps at SS), which the rounds then correct from the banks' measured arrivals.
-proc attach_gate_clocks {gates port master {max_stages 2} {inside 85.0}} {
-  set items [lmap gate $gates { list $gate CLK [list gate_target $port $inside] [list gate_bank_error $port] }]
-  hang_clock_pins $items $port $master clkbuf_gate $max_stages
-}
-
 # Each gate is moved to the middle of its bank before the tree is built: placement leaves some
 # beside their enable logic, up to 100 um from the registers, and the bank's tree then ran a
 # leaf wire of 150 um (223 ps of slew).
@@ -315,8 +125,9 @@ proc clock_gates_on {clock} {
 # Leaf nets whose loads lie far from their driver. The builder's tree of a bank that placement
 # split between the south margin and a channel 100 um north of it had its leaf buffers all in the
 # margin, and the far registers saw 272 ps of slew. Loads more than max_um from their driver get a
-# buffer of their own at their middle, one for each side of the driver they lie on.
-proc repair_clock_leaves {roots master max_um} {
+# buffer of their own halfway to them, one for each side of the driver they lie on.
+proc repair_clock_leaves {roots master max_um {long_master ""}} {
+  if {$long_master eq ""} { set long_master $master }
   set added 0
   set nets $roots
   set seen {}
@@ -358,9 +169,41 @@ proc repair_clock_leaves {roots master max_um} {
         set sy [expr {$sy + $y}]
         lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
+      # Loads within reach of one wire over a partition (the top routes above the partitions) get
+      # two buffers, one beside the driver and one beside the loads; farther loads a chain along
+      # the channels, one buffer every max_um. One buffer at the loads' centre saw the whole wire
+      # at its input (275 ps of slew behind a gate 100 um from its bank), and a chain around a
+      # partition put 165 ps behind a bank's far half.
       set n [llength $members]
-      insert_buffer -buffer_cell $master -load_pins $pins -buffer_name clkbuf_leaf_far \
-        -net_name clknet_leaf_far -location [list [um [expr {$sx / $n}]] [um [expr {$sy / $n}]]]
+      set cx [expr {round($sx / $n)}]
+      set cy [expr {round($sy / $n)}]
+      set straight [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      set points {}
+      if {$straight <= [dbu [expr {2.5 * $max_um}]] || ![info exists ::trunk_graph]} {
+        set near [expr {min([dbu 15.0], $straight / 3)}]
+        set path [list [list $dx $dy] [list $cx $cy]]
+        set points [list [trunk_point $path [expr {$straight - $near}]] [trunk_point $path $near]]
+        set masters [list $master $long_master]
+      } else {
+        set start [trunk_project $::trunk_graph $dx $dy]
+        set path [concat [list [list $dx $dy]] \
+          [trunk_path $::trunk_graph $start [trunk_distances $::trunk_graph $start] $cx $cy] [list [list $cx $cy]]]
+        set length [trunk_length $path]
+        set stages [expr {max(1, int(ceil(double($length) / [dbu $max_um])))}]
+        set masters {}
+        for {set i $stages} {$i >= 1} {incr i -1} {
+          lappend points [trunk_point $path [expr {round(double($i) * $length / ($stages + 1))}]]
+          lappend masters $long_master
+        }
+      }
+      foreach at $points cell $masters {
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkbuf_leaf_far \
+          -net_name clknet_leaf_far -location [list [um [lindex $at 0]] [um [lindex $at 1]]]
+        # the next buffer drives the one just inserted
+        set net [get_nets -of_objects [lindex $pins 0]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set pins [get_pins "[get_full_name [get_cells -of_objects $driver]]/A"]
+      }
       incr added
     }
   }

@@ -21,9 +21,10 @@ set master [[lindex $parts 0] getMaster]
 set part_width [um [$master getWidth]]
 set part_height [um [$master getHeight]]
 
-# sites step on a grid common to the rows and the partitions' tracks and straps
-set step_x [snap [expr {$part_width + $channel}] 0.432]
-set step_y [snap [expr {$part_height + $channel}] 2.16]
+# sites step on a grid common to the rows and the partitions' tracks and straps, rounded down
+# so that no channel is wider than the plan allows
+set step_x [snap_down [expr {$part_width + $channel}] 0.432]
+set step_y [snap_down [expr {$part_height + $channel}] 2.16]
 set origin_x [snap $margin_west 0.432]
 set origin_y [snap $margin_south 2.16]
 set die_width [snap [expr {$origin_x + 2 * $step_x + $part_width + $margin_east}] 0.432]

@@ -70,35 +70,24 @@ set hold_margin_ps 15
 # hold repair may add buffers up to 30% of the instances (the tool stops at 20% otherwise)
 set hold_buffer_percent 30
 
-# Clock tree. The partitions' port budgets count from the mean arrival of their own registers,
-# so each partition's clock pin must arrive earlier than the top's registers by the clock tree
-# path of its view. Left to the builder, that put the 74 clock gates on the partitions' early
-# tree as well (the banks behind them 170 ps before the rest); with the pins balanced with the
-# registers instead, hold at the partition inputs missed by up to 156 ps and repair stopped at
-# its buffer limit. So the pins are taken off before the tree is built and hung on it after, each
-# by a short chain of buffers of its own, at the arrival that their view asks for
-# (flow/block_clock.tcl).
-# The 74 clock gates are handled the same way: built alone, the builder put them on a macro tree
-# and clocked their banks 190 ps before the free registers. Each gate is moved to its bank, the
-# trees below the gates are built on their own nets, and each gate is hung on the free
-# registers' tree by a chain of buffers at the arrival that brings its bank to their mean.
-# Buffers every 50 um on the tree's long wires took the worst tree pin from 127 to 91 ps
-# of slew in a trial with the gates off. The tree gets no double-spaced rule: in the channels
-# the global router gave up that rule on the root nets only after nine rounds of rerouting.
-# NO_GATE_HANG, GATE_STAGES, CTS_EXTRA and BLOCKS_ON_TREE in the environment switch these off or
-# change them for trials (runs/top-clock-trials.rst); the flow sets none of them.
-set clock_tree_script flow/tree_hung.tcl
-if {![info exists ::env(NO_GATE_HANG)]} { set gate_clock_buffer BUFx4f_ASAP7_75t_SL }
+# Clock tree (flow/tree_trunk.tcl). The top's registers lie in the margins and channels around
+# the partitions, up to 700 um of channel from the clock port; the builder's own tree reached them
+# over 450 to 725 ps at SS, nearly in proportion to their distance (runs/top-clock-trials.rst).
+# So the registers on clk are split into clusters, each with a tap fed from a root buffer at the
+# port by a chain of its own along the channels, with pads at the tap that bring every cluster's
+# mean arrival to one target; the builder builds only the trees below the taps and the gates.
+# The clock gates and the partition pins come off the port's net and hang on the trunk by drops
+# with pads of their own: a gate at the arrival that brings its bank to the free registers' mean,
+# a partition pin at the free registers' mean less its view's clock tree path (the partitions'
+# port budgets count from the mean of their own registers). The tree gets no double-spaced rule:
+# in the channels the global router gave up that rule on the root nets only after nine rounds.
+set clock_tree_script flow/tree_trunk.tcl
 set clock_gate_port clk
-set gate_clock_stages 8
 set clock_leaf_reach 60.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
-if {[info exists ::env(GATE_STAGES)]} { set gate_clock_stages $::env(GATE_STAGES) }
 set cts_options {-distance_between_buffers 50 -apply_ndr none}
-if {[info exists ::env(CTS_EXTRA)]} { lappend cts_options {*}$::env(CTS_EXTRA) }
-if {![info exists ::env(BLOCKS_ON_TREE)]} { set block_clock_pin clk }
+set block_clock_pin clk
 set block_clock_port clk
-set block_clock_buffer BUFx12f_ASAP7_75t_SL
 set block_clock_view [file join $partition_dir uster_part_slow.lib]
 set max_clock_slew_ps 80
 set sram_clock_pins {}

@@ -353,13 +353,20 @@ corner. Within each level the skew between register clock pins is held to 60 ps 
 insertion delay to 350 ps, so that the port budgets above keep their margin. Clock gating uses ``ICGx1`` cells inserted by Yosys ``clockgate``, with their test enable
 tied to ``scan_en``, and the two ``ICGx1`` cells of each SRAM wrapper.
 
-As built at the top (flow/block_clock.tcl): the eight partition clock pins and the 74 clock gates
-on ``clk`` are taken off the clock net before the tree is built. Each gate is first moved to the
-middle of the registers it clocks, and the tree below each gate is built on its own net. The
-free registers get the builder's tree, and then each gate and each partition pin is fed by a
-short chain of buffers from the tree net whose measured arrival brings its registers to the free
-registers' mean: for a partition pin, that mean less the clock tree path of its timing view.
-This structure does not yet meet the skew and insertion figures above (see the README).
+As built at the top (flow/tree_trunk.tcl): the top's registers on ``clk`` are split into about
+28 clusters along the channel and margin edges, and each cluster has a tap fed from a root
+buffer at the clock port (through four sub-roots) by a chain of its own that runs along the
+channels with a buffer every 70 um. The tree builder builds only the trees below the taps and
+below the clock gates. Pad buffers at each tap, set from measured arrivals in rounds, bring
+every cluster's mean arrival to one target. The 74 clock gates (sized to ``ICGx4``) and the
+eight partition clock pins are taken off the clock net and hang on the trunk by drops with pads
+of their own: a gate at the arrival that brings its bank to the free registers' mean, a
+partition pin at that mean less the clock tree path of its timing view. Partition 0's pin lies
+590 um of channel from the port and cannot come early enough even from the root, so the whole
+tree is set later by its miss: the insertion delay at SS is about 560 ps, above the 350 ps set
+above, while the port registers came within -28 and +64 ps of their mean at the tree stage
+(runs/top-clock-trials.rst). Long leaf nets of gated banks split across a partition get a
+buffer at each end of a wire over it.
 
 Resets
 ------

@@ -160,3 +160,14 @@ the top's pin hanging). The stage hashes of synthesis to detailed routing were t
 hand for the new files, with make's own hash rule, rather than rebuilding stages whose commands
 had not changed. A clean checkout rebuilds them, and at another thread count placement may come
 out otherwise.
+
+Clean rebuild: clean-part-1
+===========================
+
+``make final-part THREADS=10`` ran in a clean clone of commit f5ef35d with an empty build folder
+(2 h 52 min, of which the router's 20 passes took the most). Every stage was rebuilt from the
+committed files. The views of all three corners, the abstract LEF, the final netlist and the DEF
+came out byte for byte the same as route-2's, whose stage hashes had been rewritten by hand, and
+the router's violation counts pass by pass were the same (434 after 20 passes). The partition's
+figures in the README therefore stand for a clean rebuild. The top has not yet been rebuilt in
+that folder, and ``make signoff`` has not run there.

@@ -160,3 +160,80 @@ into their edge registers: ``pfc_rx_time`` (475) and ``arr_desc`` (381), then th
 (174 + 53), then shift paths. Port budgets count from the registers' mean arrival, so an edge
 register clocked after the mean misses hold by the difference: the spread of the tree, not any
 one branch, is what costs the hold buffers.
+
+Trials M to T: a trunk of the project's own
+-------------------------------------------
+
+The arrivals of top-route-2's final database at SS were read register by register: the
+registers of one leaf net lay within 13 ps of each other (3.5 ps for nine nets in ten), while the
+leaf nets' means spread from 452 to 721 ps, nearly in proportion to their distance from the clock
+port. The spread lay between the leaf nets, not within them. So the tree was rebuilt around a
+trunk of the project's own (flow/tree_trunk.tcl): the registers on ``clk`` are split into
+clusters, each with a tap fed from a root buffer at the port by a buffered chain along the
+channels (a buffer every 70 um), and the builder builds only the trees below the taps and the
+gates (``-clk_nets``). Pads (buffers at the tap) are then set from measured arrivals, in rounds,
+until every cluster's mean meets one target. These trials ran the tree stage only, on the top
+placed over the final partition views (floorplan with channels rounded down), with a scratch copy
+of flow/cts.tcl that stops before timing repair; figures are at SS with placement parasitics.
+Port registers are those named after the top's ports (2,776 here; sign-off counts 2,808), against
+sign-off's bar of 58.8 ps from their mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - port registers from their mean
+     - partition pins late
+     - clock pins over 80 ps (worst)
+   * - M
+     - 24 taps by k-means, pads at the root end; gates and pins hung by the old chains
+     - -26 / +151 ps
+     - up to 178 ps
+     - 20 (275 ps)
+   * - N
+     - pads at the tap end, so that the chains' own nets stay early for what hangs on them
+     - -89 / +75 ps (75 over)
+     - up to 82 ps
+     - 56 (275 ps)
+   * - O
+     - gates hung by drops with pads of their own, set from their banks' measured means
+     - -61 / +67 ps (17 over)
+     - up to 40 ps
+     - 41 (275 ps)
+   * - P
+     - target the latest tap with no pad (pads come off too); first buffers beside the root;
+       gates sized to ICGx4
+     - -39 / +88 ps (1 over)
+     - 20 to 133 ps
+     - 82 (145 ps)
+   * - Q
+     - the whole tree later by the latest partition pin's miss (partition 0's pin lies 590 um
+       of channel from the port; from the root its drop reached 340 ps against 207)
+     - -34 / +90 ps (1 over)
+     - within 10 ps
+     - 85 (152 ps)
+   * - R
+     - clusters by channel edge (28 taps): a k-means cluster could span a partition
+     - -38 / +53 ps (0 over)
+     - within 10 ps
+     - 123 (152 ps)
+   * - S
+     - four sub-roots under the root (its net had 89 ps of slew); long leaf nets get a chain
+       along the channels
+     - -48 / +94 ps (34 over)
+     - within 11 ps
+     - 0 (74 ps)
+   * - T
+     - a long leaf net that one wire over a partition can reach gets a buffer at each end
+     - -28 / +64 ps (4 over)
+     - within 11 ps
+     - 0 (74 ps)
+
+Trial T's tree: register mean 560.8 ps at SS, 1st to 99th percentile 554 to 607 ps, against
+452 to 721 ps for the leaf nets of top-route-2; 3,321 clock buffers. What is left over the bar
+is registers behind the long-leaf buffers of gated banks split between the south margin and the
+channel above a partition. The insertion delay stays near 560 ps, set by the latest partition
+pin: the partitions' registers lie 237 ps (their views' clock tree path) behind their pins, so
+the top's registers cannot come earlier than partition 0's pin plus that.
+

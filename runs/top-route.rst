@@ -161,3 +161,64 @@ ps at SS, worst 178 ps at a gate chain's buffer), targets FAIL (clk skew 273.1 p
 724.9 ps at SS; SLVT 5.9% and mgmt_clk pass), floorplan FAIL only on the channels (12.31 and
 13.23 um), the notch empty of cells, rows, grid and routed wires; IR sum FAIL, since the top has
 no IR figure.
+
+top-route-3: the trunk tree, to global route
+--------------------------------------------
+
+Made by ``make`` from synthesis to global route with the trunk tree of commit 0b0d203 (trials M to
+T in the trials record) over the same partition views, with the channels rounded down to 11.88
+and 11.07 um (the floorplan check on this placement passes, the notch empty). At the tree stage,
+before repair, the port registers were within -28 and +64 ps of their mean at SS and no clock
+pin was over 80 ps; hold repair then added 8,870 buffers (12,252 in top-route-2), and the stage
+ended at -19.0 ps setup and +14.3 ps hold.
+
+Global routing reached 0 overflowed gcells only after 22 minutes of extra iterations (2 min 52 s
+in top-route-2), and on its parasitics the tree no longer held::
+
+    route: first global route, 0 overflowed gcells, setup -202.4 ps, hold -150.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree stage (placement parasitics)
+     - after global route
+   * - insertion at SS, mean and max
+     - 560.8, 632.4 ps
+     - 606.0, 767.1 ps
+   * - clock pins over 80 ps (worst)
+     - 0 (74.2 ps)
+     - 96 (366.3 ps)
+   * - setup, hold
+     - -19.0, +14.3 ps
+     - -202.4, -150.4 ps (1,938 hold endpoints under 15 ps)
+
+The worst clock pins are the leaf buffers of two taps whose first tree net runs along a
+horizontal channel (tap 5, y 120 um, x 265 to 338; tap 19, y 232 um, x 395 to 490). Their routes
+were read from the guides: ``clknet_0_trunk_tap_5`` spans 79 um but was routed over 415 um of M6
+and M7, down over partition 1 to y 65 um and back. Of the 2,986 clock nets, 30 have upper-layer
+guides over twice their spread plus 20 um. Repair after routing works on placement parasitics
+(route_repair_parasitics), so it saw none of this. Two trials of the first global route from the
+same tree database, with the clock nets allowed more layers, did not cure it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - setup, hold after global route
+     - clock pins over 80 ps (worst)
+   * - M5-M7 (the flow)
+     - -202.4, -150.4 ps
+     - 96 (366 ps)
+   * - M4-M7
+     - -196.8, -131.8 ps
+     - 106 (361 ps)
+   * - M2-M7
+     - -99.9, -99.4 ps
+     - 185 (257 ps)
+
+The run was not taken to detailed routing. The horizontal channels are 2.2 um lower than in
+top-route-2 (11.07 against 13.23 um), and the pads and the drops' chains add some 2,000 buffers
+and their nets in the channels. What is left to do: route the clock nets ahead of the signals
+or keep room for them in the channels, and tune the pads and drops again, and repair the clock
+slew, on routed parasitics before detailed routing.

@@ -18,9 +18,15 @@ along the channels and M7 (pink) across the partitions. The routed partition is 
 [runs/uster_part_final.png](runs/uster_part_final.png).
 
 **Status: not signed off.** Partition figures are from the layout of commit 75f3867 and the
-sign-off run signoff-part-1 on it; top figures from run top-route-2 (the top built by make over
-the partition's final views, flow of commit 717728e) and the sign-off run signoff-top-1 on it.
-Both levels are routed to GDS and have had a whole `signoff` run.
+sign-off run signoff-part-1 on it; a rebuild from a clean checkout of commit f5ef35d (run
+clean-part-1) gave the same views, netlist and DEF byte for byte. Top figures are from run
+top-route-2 (the top built by make over the partition's final views, flow of commit 717728e) and
+the sign-off run signoff-top-1 on it. Both levels are routed to GDS and have had a whole
+`signoff` run. The flow of the current commit builds the top's clock tree on a trunk of its own
+(flow/tree_trunk.tcl, commit 0b0d203): at the tree stage it holds the port registers within -28
+and +64 ps of their mean, but on the parasitics of global routing it reads setup -202.4 ps and
+hold -150.4 ps (run top-route-3, not taken further), so the routed top of record is still
+top-route-2, built by the earlier tree.
 
 - Partition: 22 groups pass; routing (434 router violations), drc, lvs, slack (setup -40.3 ps
   at SS) and clocks (62.5 ps at TT on 3 pins) fail.
@@ -58,13 +64,13 @@ of top-route-2, or from the project's own checks on that layout.
 | Vt mix | SLVT at most 25% of cells | partition 5.5% of 51,034 cells; top 5.9% of 54,056 | route-2, own-checks-top-1 |
 | partition outline | 1.6:1 at 52% starting utilization | 160.1 x 100.2 um, 1.598, 51.9% (57.3% placed) | place-4 |
 | routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5: 434 router violations (26 shorts, 43 DRC markers in 6 rules), mostly under the SRAM row; top routed on M2-M7: 21 router violations, 3 shorts | route-2, signoff-part-1, top-route-2, signoff-top-1 |
-| channels | at most 12 um | 12.31 um between columns, 13.23 um between rows (the partitions snapped up to the grid) | own-checks-top-1 |
+| channels | at most 12 um | 12.31 um between columns, 13.23 um between rows in the routed top (the partitions snapped up to the grid); 11.88 and 11.07 um in the placed top of the current floorplan, which rounds down | own-checks-top-1, top-route-3 |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29% VDD, 0.25% VSS (fed over its M5 pins); top: sign-off stops on the locked SRAM power limit before IR, so no figure and no sum | signoff-part-1, signoff-top-1 |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
 | size | about 23,000 cells per partition, 14,000 at the top | 40,300 per partition, 17,105 at the top (synthesis) | place-4, release-depths |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-1, mutants-3 |
 | coverage | 90% of lines and branches at each level | partition 100% and 100%, top 100% and 98.0% | signoff-part-1, coverage-1 |
-| clock skew, insertion | 60 ps, 350 ps within a level (plan) | partition 36.6 ps, 271.7 ps at SS; top clk 273.1 ps, 724.9 ps at SS (mgmt_clk 40.0 ps, 247.5 ps) | route-2, own-checks-top-1 |
+| clock skew, insertion | 60 ps, 350 ps within a level (plan) | partition 36.6 ps, 271.7 ps at SS; top clk 273.1 ps, 724.9 ps at SS (mgmt_clk 40.0 ps, 247.5 ps); trunk tree at the tree stage: registers' 1st to 99th percentile 554 to 607 ps, mean 560.8 ps | route-2, own-checks-top-1, top-clock trial T |
 | Stepping B | hold 10 ps, data transition 100 ps | not started | -- |
 
 ## Closed and open
@@ -87,17 +93,22 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the top's clock tree: clk skew 273 ps and insertion 725 ps at SS against the plan's 60 and 350,
   port skew 157 ps, 47 clock pins over 80 ps, 12,252 hold buffers; with it the top's setup
   (-50.9 ps) and hold (-65.0 ps at FF), and 101 data pins over 150 ps
-  ([runs/top-clock-trials.rst](runs/top-clock-trials.rst), [runs/top-route.rst](runs/top-route.rst));
-- the top's 21 router violations (3 shorts) and its channels of 12.31 and 13.23 um;
+  ([runs/top-clock-trials.rst](runs/top-clock-trials.rst), [runs/top-route.rst](runs/top-route.rst)).
+  The trunk tree that replaces it is balanced at the tree stage but not after global routing,
+  where about 30 of its clock nets detour over the partitions (top-route-3): its pads and drops
+  are to be tuned again, and its clock slew repaired, on routed parasitics, and its insertion
+  (about 560 ps, set by partition 0's pin) stays above the plan's 350 ps;
+- the top's 21 router violations (3 shorts) and its channels of 12.31 and 13.23 um (the floorplan
+  now rounds down to 11.88 and 11.07 um; no routed top has it yet);
 - the top's power, IR and so the IR sum of the two levels: sign-off stops on the locked SRAM
   power figure, since the SRAMs are not macros of the top's layout;
 - flat timing across the hierarchy fails with both levels (setup -51.0 ps, hold -75.0 ps), and
   reads hold 10 to 15 ps worse than the top through the partition's views (flat-timing-1);
 - no ECO has run on either routed database;
-- `make signoff` has not run from a clean checkout: the partition's stages were run through make
-  one by one in this build, and its stage hashes, and the top's after a comment change, were
-  rewritten by make's rule where the commands had not changed (runs/partition-route.rst,
-  runs/top-route.rst).
+- `make signoff` has not run whole from a clean checkout: the partition's stages have (clean-part-1,
+  `make final-part`, identical to the layout of record), the top's and the sign-off steps have
+  not; in this build the top's stage hashes were once rewritten by make's rule after a comment
+  change (runs/partition-route.rst, runs/top-route.rst).
 
 ## Building and testing
 

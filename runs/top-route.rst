@@ -222,3 +222,12 @@ top-route-2 (11.07 against 13.23 um), and the pads and the drops' chains add som
 and their nets in the channels. What is left to do: route the clock nets ahead of the signals
 or keep room for them in the channels, and tune the pads and drops again, and repair the clock
 slew, on routed parasitics before detailed routing.
+
+A first try at tuning the pads again after global routing (a scratch script, not in the flow) ran
+the first global route from the tree database, then, with the incremental route open, added pads
+by ``insert_buffer`` where a tap's or a drop's registers came early and took pads off by
+``remove_buffers`` where they came late. It did not get through a round: ``insert_buffer`` first
+crashed in the legalizer (``dpl::Opendp::pointOffMacro``, floating point exception) because no
+``detailed_placement`` had run in that session, and with that mended, ``remove_buffers`` crashed
+in ``grt::GlobalRouter::removeNet`` with the incremental route open. Pads are to be taken off
+outside the incremental route, or only put on, in the next try.

@@ -20,7 +20,7 @@ TOP_SETTINGS := flow/uster_top.tcl constraints/uster_top.*.sdc
 
 .PHONY: pictures picture-part-final picture-top-final ci ci-selftests ci-coverage ci-top-function ci-part-function ci-part-flow ci-top-synth ci-early help all part top synth-part floorplan-part place-part synth-top floorplan-top place-top \
 	check-part check-top early-part early-top release-depths clean-part clean-top FORCE \
-	cts-part route-part final-part cts-top route-top final-top bumps bumps-current signoff signoff-part signoff-top
+	cts-part route-part final-part cts-top route-top eco-top final-top bumps bumps-current signoff signoff-part signoff-top
 
 help:
 	@echo "Physical flow, one folder and database a stage under build/LEVEL:"
@@ -34,6 +34,7 @@ help:
 	@echo "  make early-part       sign-off's early run on the placed partition (early-top alike)"
 	@echo "  make release-depths   top cell counts for RELEASE_FIFO_DEPTH = 2, 4 and 8"
 	@echo "  make cts-part, route-part, final-part (and -top)  clock tree, routing, fill, GDS and views"
+	@echo "  make eco-top          trial: the top's ECO on its routed database (its route does not yet converge)"
 	@echo "  make signoff          both levels to GDS, signoff on each, and the own checks below"
 	@echo "  make coverage, scan-shift-part, xcheck-part, check-clock-slew-part, check-targets-part,"
 	@echo "       flat-timing, check-ir-sum (and -top where it applies); NAME-selftest for each"
@@ -50,8 +51,8 @@ top: place-top check-top
 # rewritten only when that hash changes, so the stage runs only then.
 define hash_inputs
 	@mkdir -p $(@D) $(dir $(@D))logs
-	@{ sha256sum $(sort $(1)); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(sort $(1)); echo "$(2)"; } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 define run
@@ -133,6 +134,7 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.hash
 # top: clock tree, routing and layout, over the routed partition's views and GDS
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/route/route.odb
+eco-top: $(TOP)/eco/eco.odb
 final-top: $(TOP)/final/final.gds
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/place.odb FORCE
@@ -154,6 +156,15 @@ $(TOP)/final/inputs.hash: $(TOP)/route/route.odb FORCE
 $(TOP)/final/final.gds: $(TOP)/final/inputs.hash
 	$(call run,$(OPENROAD) flow/final.tcl,uster_top,final)
 	$(call run,STAGE=final $(GUI) flow/image.tcl,uster_top,final_image)
+
+# ECO on the routed database, a trial outside the chain to the final stage: clock and data slew,
+# setup and hold repaired on extracted parasitics, and the changed nets routed again. Its route
+# does not yet converge (runs/top-eco.rst). ECO_REPAIRS names the repairs, ECO_RESUME=1 starts
+# again from its repaired database.
+$(TOP)/eco/inputs.hash: $(TOP)/route/route.odb FORCE
+	$(call hash_inputs,$< flow/eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS),$(ECO_REPAIRS))
+$(TOP)/eco/eco.odb: $(TOP)/eco/inputs.hash
+	$(call run,ECO_REPAIRS="$(ECO_REPAIRS)" $(OPENROAD) flow/eco.tcl,uster_top,eco)
 
 # checks
 check-part: $(PART)/place/place.odb
@@ -251,10 +262,16 @@ signoff:
 	passed=$$(ls build/signoff_steps/*.passed 2>/dev/null | wc -l); failed=$$(( $(words $(SIGNOFF_STEPS)) + 1 - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# sign-off exits 0 when every miss is on the pending list (SIGNOFF OPEN): the step passes only on
+# SIGNOFF PASS
 signoff-part: $(PART)/final/final.gds
-	signoff run signoff/uster_part.toml -j 6 --out $(SIGNOFF)/uster_part
+	@mkdir -p $(SIGNOFF)
+	signoff run signoff/uster_part.toml -j 6 --out $(SIGNOFF)/uster_part > $(SIGNOFF)/uster_part.out 2>&1; \
+	  status=$$?; cat $(SIGNOFF)/uster_part.out; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(SIGNOFF)/uster_part.out
 signoff-top: $(TOP)/final/final.gds
-	signoff run signoff/uster_top.toml -j 6 --out $(SIGNOFF)/uster_top
+	@mkdir -p $(SIGNOFF)
+	signoff run signoff/uster_top.toml -j 6 --out $(SIGNOFF)/uster_top > $(SIGNOFF)/uster_top.out 2>&1; \
+	  status=$$?; cat $(SIGNOFF)/uster_top.out; test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(SIGNOFF)/uster_top.out
 
 # own checks, one fragment each
 include $(sort $(wildcard mk/*.mk))

@@ -374,6 +374,12 @@ far round the busiest horizontal channel, over the partitions, and the tree lost
 the routed parasitics (runs/top-route.rst, top-route-3). A clock driver whose sinks then come
 within 4 ps of the 80 ps limit is taken one size up, in up to two rounds.
 
+What the routed layout then misses, on its extracted parasitics, is meant for an ECO on the
+routed database (flow/eco.tcl): clock drivers sized up or split, data slew, setup and hold
+repaired with the layout's cells locked, and only the changed nets routed again. It does not yet
+route: with a few thousand new cells the router's first pass breaks the wires of nets it was
+meant to keep (runs/top-eco.rst), so the stage stands outside the chain to the final stage.
+
 Resets
 ------
 

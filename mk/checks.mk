@@ -1,5 +1,6 @@
 # Layout checks of the finished levels: clock slew, targets, the IR drops of both levels added,
 # and flat timing across the hierarchy. They read the final stage as it stands and build nothing.
+# The targets and the floorplan check both run, and either failing fails the step.
 CHECKS := build/checks
 STA := sta -no_init -no_splash -threads 1 -exit
 
@@ -12,11 +13,11 @@ check-clock-slew-top:
 	LEVEL=uster_top OUT=$(TOP) THREADS=1 CHECK_DIR=$(CHECKS)/uster_top $(OPENROAD) scripts/check_clock_slew.tcl
 
 check-targets-part:
-	LEVEL=uster_part OUT=$(PART) THREADS=1 CHECK_DIR=$(CHECKS)/uster_part $(OPENROAD) scripts/check_targets.tcl
-	STAGE=final LEVEL=uster_part OUT=$(PART) THREADS=2 $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=uster_part OUT=$(PART) THREADS=1 CHECK_DIR=$(CHECKS)/uster_part $(OPENROAD) scripts/check_targets.tcl; status=$$?; \
+	STAGE=final LEVEL=uster_part OUT=$(PART) THREADS=2 $(OPENROAD) scripts/check_floorplan.tcl || status=1; exit $$status
 check-targets-top:
-	LEVEL=uster_top OUT=$(TOP) THREADS=1 CHECK_DIR=$(CHECKS)/uster_top $(OPENROAD) scripts/check_targets.tcl
-	STAGE=final LEVEL=uster_top OUT=$(TOP) THREADS=2 $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=uster_top OUT=$(TOP) THREADS=1 CHECK_DIR=$(CHECKS)/uster_top $(OPENROAD) scripts/check_targets.tcl; status=$$?; \
+	STAGE=final LEVEL=uster_top OUT=$(TOP) THREADS=2 $(OPENROAD) scripts/check_floorplan.tcl || status=1; exit $$status
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py

@@ -174,7 +174,7 @@ proc check_scan {} {
       set broken [expr {[lindex $flops 0] eq "broken"}]
       if {$broken} { set flops [lrange $flops 1 end] }
       set clocks {}
-      foreach inst $flops { dict set clocks [clock_source [$inst findITerm CLK]] 1 }
+      foreach inst $flops { dict set clocks [traced_clock_port [$inst findITerm CLK]] 1 }
       verdict [expr {!$broken && [llength $flops] > 0}] "chain $chain runs from scan_in to scan_out ([llength $flops] flops)"
       verdict [expr {[dict keys $clocks] eq [list $clock]}] "chain $chain shifts on $clock alone ([dict keys $clocks])"
       lappend lengths [llength $flops]
@@ -187,6 +187,30 @@ proc check_scan {} {
 }
 
 source flow/scan.tcl
+
+# the clock port behind a clock pin, through buffers, inverters and gates: the top's trunk is
+# deeper than the 32 stages that placement's clock_source follows, which left flops of a routed
+# top with no clock here although their chains shift in simulation
+proc traced_clock_port {iterm} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} { set next [$inst findITerm A] }
+    if {$next eq "NULL"} { return "" }
+    set iterm $next
+  }
+  return ""
+}
 
 if {$top eq "uster_part"} {
   set core_w [um [$core dx]]

@@ -159,12 +159,12 @@ $(TOP)/final/final.gds: $(TOP)/final/inputs.hash
 
 # ECO on the routed database, a trial outside the chain to the final stage: clock and data slew,
 # setup and hold repaired on extracted parasitics, and the changed nets routed again. Its route
-# does not yet converge (runs/top-eco.rst). ECO_REPAIRS names the repairs, ECO_RESUME=1 starts
-# again from its repaired database.
+# does not yet converge (runs/top-eco.rst). ECO_REPAIRS names the repairs, ECO_HOLD_MARGIN_PS the
+# hold margin (the level's own by default), ECO_RESUME=1 starts again from its repaired database.
 $(TOP)/eco/inputs.hash: $(TOP)/route/route.odb FORCE
-	$(call hash_inputs,$< flow/eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS),$(ECO_REPAIRS))
+	$(call hash_inputs,$< flow/eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS),$(ECO_REPAIRS) $(ECO_HOLD_MARGIN_PS))
 $(TOP)/eco/eco.odb: $(TOP)/eco/inputs.hash
-	$(call run,ECO_REPAIRS="$(ECO_REPAIRS)" $(OPENROAD) flow/eco.tcl,uster_top,eco)
+	$(call run,ECO_REPAIRS="$(ECO_REPAIRS)" ECO_HOLD_MARGIN_PS="$(ECO_HOLD_MARGIN_PS)" $(OPENROAD) flow/eco.tcl,uster_top,eco)
 
 # checks
 check-part: $(PART)/place/place.odb

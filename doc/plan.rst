@@ -377,8 +377,9 @@ within 4 ps of the 80 ps limit is taken one size up, in up to two rounds.
 What the routed layout then misses, on its extracted parasitics, is meant for an ECO on the
 routed database (flow/eco.tcl): clock drivers sized up or split, data slew, setup and hold
 repaired with the layout's cells locked, and only the changed nets routed again. It does not yet
-route: with a few thousand new cells the router's first pass breaks the wires of nets it was
-meant to keep (runs/top-eco.rst), so the stage stands outside the chain to the final stage.
+route: twenty new cells route again, but with the hundreds that hold repair puts at the
+channels' edge registers the router's first pass breaks the wires of nets it was meant to keep
+(runs/top-eco.rst), so the stage stands outside the chain to the final stage.
 
 Resets
 ------

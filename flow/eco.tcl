@@ -2,21 +2,19 @@ source flow/common.tcl
 source flow/reports.tcl
 source flow/clock.tcl
 
-# ECO on the routed database, on extracted parasitics.
+# ECO on the routed database, on extracted parasitics. A trial, outside the chain to the final
+# stage: its route does not yet converge once the repairs add hundreds of cells (runs/top-eco.rst).
 #
 # Repair up to the route stage works on estimated parasitics, and the routed layout misses what
 # those estimates hid: hold between the partitions and the edge registers, data and clock slew on
 # long wires, and a few setup paths. Here the routed layout is extracted as the final stage
 # extracts it, and on those parasitics the clock drivers of slow clock nets are sized up or split,
-# then data slew, setup and hold are repaired. Only new and resized cells move: the rest are
-# locked while they are legalized. Every net whose pins changed, or whose cells were added,
-# resized or moved, loses its wires and its guides, and gets guides of its own: one box around its
-# pins on each routing layer. The detailed router then routes those nets and leaves the others
-# as they are, except where it must repair a violation.
-#
-# A routed database with guides and markers kept by the router is enough: a trial that unrouted
-# ten nets of the top's routed layout got them routed again in one pass over the layout
-# (runs/top-eco.rst).
+# then data slew, setup and hold are repaired, with the layout's cells locked. The new and resized
+# cells are legalized with a free site on each side. Every net whose pins changed, whose cells
+# were added, resized or moved, or whose wires lie over such a cell loses its wires and guides,
+# and gets guides of its own. The detailed router, which keeps its guides and markers in the
+# database, then routes those nets on the routed database and leaves the others as they are,
+# except where it must repair a violation.
 
 set dir [stage_dir eco]
 load_kit
@@ -32,6 +30,7 @@ set_routing_layers -signal M2-$max_layer -clock $clock_layers
 
 # settings, with the level's own where it gives them
 if {![info exists eco_hold_margin_ps]} { set eco_hold_margin_ps $hold_margin_ps }
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} { set eco_hold_margin_ps $::env(ECO_HOLD_MARGIN_PS) }
 if {![info exists eco_clock_slew_ps]} { set eco_clock_slew_ps [expr {$max_clock_slew_ps - $clock_upsize_margin_ps}] }
 # the repairs made, in this order (ECO_REPAIRS may name fewer)
 set eco_repairs {clock slew setup hold}

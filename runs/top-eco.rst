@@ -110,6 +110,31 @@ break"); read against the repaired database, every one of them had kept its wire
 its cells had changed, and its wires no longer reach its pins. The router picks access points for the cells of a row segment together
 (the pin access log's "groups": 31,670 in the layout as routed, 32,156 with the buffers added),
 so a new cell abutting old ones can make it pick other access points for those, away from the
-ends of their wires. The next trial (eco_h4) keeps a free site on each side of every new or
-resized cell, so that no row segment of the layout as routed changes.
+ends of their wires. A further trial (eco_h4) kept a free site on each side of every new or
+resized cell, so that no row segment of the layout as routed changed (33,683 groups: the old
+31,670 and one for each of the 2,013 changed cells), and routed again the nets over changed cells
+as eco_h3 did: 636,836 violations at 20% of the first pass, stopped there. So that is not the
+cause either.
+
+How many new cells the router takes was tried at two sizes, with the layout's cells locked, a free
+site beside each new cell and the nets over new cells routed again:
+
+- eco_p20, a scratch probe: twenty BUFx2 buffers put before the D pins of scan flops spread over
+  the top (every 300th), 1,229 nets routed again (1,090 of them the SE nets): 5,676 violations
+  after the first pass (4 minutes), 774 after the second, when it stopped as set (1,179 counted
+  in its report: 405 rechecks, 303 shorts, 201 EOL keep-out, 159 metal spacing and some cut
+  spacing). This routes.
+- eco_h0, hold repair with no margin (``ECO_HOLD_MARGIN_PS=0``): 616 buffers, 4,373 nets, and
+  264,079 violations at 10% of the first pass; stopped. The buffers of hold repair sit at the
+  edge registers in the channels, the busiest part of the layout, where the twenty of eco_p20
+  mostly do not.
+
+Of eco_h2's 2,440 broken nets, 2,184 have a pin within 2 um of one of the new buffers, 156 within
+5 um, and 100 farther (read from the repaired database, a scratch script): the damage is local to
+the new cells, but neither the row segments nor the wires over the new cells (within 0.1 um, on
+M1 and M2 and the vias to them) explain it. Not tried: a wider clearance, the eco_p20 probe with its
+buffers in the channels, a read of the first pass's violations around the channels' new cells, and the route stage with the repairs made before the
+detailed route (on global-route parasitics), which the route-stage repair stopped with EST-0104
+(runs/top-route.rst). Until one of these works, the top's layout of record stays top-route-4
+without an ECO.
 

@@ -121,9 +121,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   through the partition's views (flat-timing-2);
 - no ECO has run to a routed result. flow/eco.tcl (`make eco-top`, outside the chain to the final
   stage) repairs clock and data slew, setup and hold on the extracted top-route-4 and routes the
-  changed nets again on the routed database, but the router's first pass then stands at over a
-  million violations; the trials, what they showed and what was tried against it are in
-  [runs/top-eco.rst](runs/top-eco.rst);
+  changed nets again on the routed database. Twenty new buffers spread over the top route again
+  (774 violations after two passes), but the 616 to 2,009 buffers that hold repair puts at the
+  channels' edge registers take the router's first pass to hundreds of thousands of violations
+  and break the wires of nets it was meant to keep; the trials, what they showed and what was
+  tried against it are in [runs/top-eco.rst](runs/top-eco.rst);
 - `make signoff` has not yet run whole in one call from a clean checkout: at commit cd9ce28 it
   built both levels in a clean clone (the partition's stages reused by their hashes from
   clean-part-1) and ran the partition's sign-off, and the session ended during the top's

@@ -42,8 +42,10 @@ root buffer (in a trial: hold at the route stage -9.8 ps instead of -20.0 ps, 21
   of 2,811 port registers against 58.8; clock slew 88.9 ps at TT on 20 pins against 60),
   electrical (337 data pins over 150 ps at SS), routing (24 rule hits, 4 shorts), lvs (3 shorts),
   drc (8 deck rules beyond a stock block's, most M6 wider than 640 nm in the busy channel), levels
-  (the partition fails), record (no top row yet), and power and IR, which stop on a locked limit
-  that names the SRAMs, which at the top lie inside the partitions. The first top layout
+  (the partition fails), and power and IR, which stop on a locked limit that names the SRAMs,
+  which at the top lie inside the partitions. The top's row in runs/signoff.csv was written by a
+  second whole run on the same layout with `--record` (signoff-top-5), whose record group failed
+  only on the pending row it made stale, since removed. The first top layout
   (top-route-2, signoff-top-1) passed 18 groups with hold -65.0 ps on 1,115 endpoints and port
   skew 156.6 ps.
 
@@ -131,7 +133,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   clean-part-1) and ran the partition's sign-off, and the session ended during the top's
   sign-off; its remaining steps (the top's sign-off and the own checks) were then run one by one
   in that clone at the same commit (signoff-top-4, own-checks-top-2, flat-timing-2);
-- the sign-off record row for the top (a run with `--record`, started on top-route-4).
 
 ## Building and testing
 

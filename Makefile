@@ -20,7 +20,7 @@ TOP_SETTINGS := flow/uster_top.tcl constraints/uster_top.*.sdc
 
 .PHONY: pictures picture-part-final picture-top-final ci ci-selftests ci-coverage ci-top-function ci-part-function ci-part-flow ci-top-synth ci-early help all part top synth-part floorplan-part place-part synth-top floorplan-top place-top \
 	check-part check-top early-part early-top release-depths clean-part clean-top FORCE \
-	cts-part route-part final-part cts-top route-top eco-top final-top bumps bumps-current signoff signoff-part signoff-top
+	cts-part route-part vt-eco-part final-part cts-top route-top vt-eco-top eco-top final-top bumps bumps-current signoff signoff-part signoff-top
 
 help:
 	@echo "Physical flow, one folder and database a stage under build/LEVEL:"
@@ -34,6 +34,8 @@ help:
 	@echo "  make early-part       sign-off's early run on the placed partition (early-top alike)"
 	@echo "  make release-depths   top cell counts for RELEASE_FIFO_DEPTH = 2, 4 and 8"
 	@echo "  make cts-part, route-part, final-part (and -top)  clock tree, routing, fill, GDS and views"
+	@echo "  make vt-eco-part      threshold-voltage ECO on the routed database, ahead of the final stage"
+	@echo "                        (vt-eco-top alike)"
 	@echo "  make eco-top          trial: the top's ECO on its routed database (its route does not yet converge)"
 	@echo "  make signoff          both levels to GDS, signoff on each, and the own checks below"
 	@echo "  make coverage, scan-shift-part, xcheck-part, check-clock-slew-part, check-targets-part,"
@@ -85,6 +87,7 @@ $(PART)/place/place.odb: $(PART)/place/inputs.hash
 # partition: clock tree, routing and layout
 cts-part: $(PART)/cts/cts.odb
 route-part: $(PART)/route/route.odb
+vt-eco-part: $(PART)/vt_eco/vt_eco.odb
 final-part: $(PART)/final/final.gds
 
 $(PART)/cts/inputs.hash: $(PART)/place/place.odb FORCE
@@ -101,7 +104,13 @@ $(PART)/route/detailed.hash: $(PART)/route/global.odb FORCE
 $(PART)/route/route.odb: $(PART)/route/detailed.hash
 	$(call run,$(OPENROAD) flow/detailed_route.tcl,uster_part,detailed_route)
 
-$(PART)/final/inputs.hash: $(PART)/route/route.odb FORCE
+# threshold-voltage ECO on the routed database (flow/vt_eco.tcl), as at the top
+$(PART)/vt_eco/inputs.hash: $(PART)/route/route.odb FORCE
+	$(call hash_inputs,$< flow/vt_eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+$(PART)/vt_eco/vt_eco.odb: $(PART)/vt_eco/inputs.hash
+	$(call run,$(OPENROAD) flow/vt_eco.tcl,uster_part,vt_eco)
+
+$(PART)/final/inputs.hash: $(PART)/vt_eco/vt_eco.odb FORCE
 	$(call hash_inputs,$< flow/final.tcl flow/final_views.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/final/final.gds: $(PART)/final/inputs.hash
 	$(call run,$(OPENROAD) flow/final.tcl,uster_part,final)
@@ -134,6 +143,7 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.hash
 # top: clock tree, routing and layout, over the routed partition's views and GDS
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/route/route.odb
+vt-eco-top: $(TOP)/vt_eco/vt_eco.odb
 eco-top: $(TOP)/eco/eco.odb
 final-top: $(TOP)/final/final.gds
 
@@ -151,7 +161,14 @@ $(TOP)/route/detailed.hash: $(TOP)/route/global.odb FORCE
 $(TOP)/route/route.odb: $(TOP)/route/detailed.hash
 	$(call run,$(OPENROAD) flow/detailed_route.tcl,uster_top,detailed_route)
 
-$(TOP)/final/inputs.hash: $(TOP)/route/route.odb FORCE
+# threshold-voltage ECO on the routed database: cells swapped for their twins of another flavour,
+# which share their layout, so that the routing stands (flow/vt_eco.tcl)
+$(TOP)/vt_eco/inputs.hash: $(TOP)/route/route.odb FORCE
+	$(call hash_inputs,$< flow/vt_eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+$(TOP)/vt_eco/vt_eco.odb: $(TOP)/vt_eco/inputs.hash
+	$(call run,$(OPENROAD) flow/vt_eco.tcl,uster_top,vt_eco)
+
+$(TOP)/final/inputs.hash: $(TOP)/vt_eco/vt_eco.odb FORCE
 	$(call hash_inputs,$< $(PART)/final/final.gds flow/final.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/final/final.gds: $(TOP)/final/inputs.hash
 	$(call run,$(OPENROAD) flow/final.tcl,uster_top,final)

@@ -185,3 +185,19 @@ proc repair_hold {margin stage} {
   set ::hold_repair_stopped 1
   return 1
 }
+
+# insert_buffer numbers its buffers and their nets apart, so a buffer can share its name with a
+# net, which Verilog and SPEF do not allow (the SPEF reader then misses the net's pins). Such nets
+# are renamed; the count is returned.
+proc rename_nets_apart {} {
+  set renamed 0
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[[block] findInst $name] eq "NULL"} continue
+    set new "${name}_net"
+    while {[[block] findNet $new] ne "NULL" || [[block] findInst $new] ne "NULL"} { append new _ }
+    $net rename $new
+    incr renamed
+  }
+  return $renamed
+}

@@ -2,7 +2,9 @@ source flow/common.tcl
 source flow/reports.tcl
 source flow/clock.tcl
 
-load_stage route
+# the routed database, or the ECO stage's where the level names one (final_input)
+if {![info exists final_input]} { set final_input route }
+load_stage $final_input
 set ::clock_tree_built 1
 read_constraints constraints/$top.func.sdc
 set dir [stage_dir final]
@@ -13,18 +15,7 @@ global_connect
 check_supplies
 check_macros
 
-# insert_buffer numbers its buffers and their nets apart, so a buffer can share its name with a
-# net, which Verilog and SPEF do not allow. Such nets are renamed.
-set renamed 0
-foreach net [[block] getNets] {
-  set name [$net getName]
-  if {[[block] findInst $name] eq "NULL"} continue
-  set new "${name}_net"
-  while {[[block] findNet $new] ne "NULL" || [[block] findInst $new] ne "NULL"} { append new _ }
-  $net rename $new
-  incr renamed
-}
-puts "final: $renamed nets renamed apart from instances of the same name"
+puts "final: [rename_nets_apart] nets renamed apart from instances of the same name"
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 save_stage final

@@ -92,6 +92,10 @@ set route_band_gap 10.0
 # check counts what is left. The first run needed 25 to 42 minutes a pass.
 set route_iterations 20
 
+# The routed partition is extracted and its cells swapped for twins of another threshold voltage
+# (flow/vt_eco.tcl), with the routing as it stands; the final stage reads that database.
+set final_input vt_eco
+
 # Finishing: plain fill, since decap placed after routing can break spacing to the wires. The
 # placer fills beside each cell with its own flavour, so every flavour needs its fillers.
 set fill_cells {}

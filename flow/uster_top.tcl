@@ -107,6 +107,12 @@ set route_repair_parasitics placement
 set clock_upsize_margin_ps 4.0
 set clock_upsize_rounds 2
 
+# The routed top is extracted and its cells swapped for twins of another threshold voltage
+# (flow/vt_eco.tcl): setup and data slew one flavour faster, hold one slower, the launching clock
+# one slower where no data cell is left, all with the routing as it stands; the final stage reads
+# that database.
+set final_input vt_eco
+
 # finishing; the partitions come from their own GDS, whose register files are empty cells
 set fill_cells {}
 foreach {vt tag} $flavours { lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }

@@ -106,9 +106,10 @@ $(PART)/route/route.odb: $(PART)/route/detailed.hash
 
 # threshold-voltage ECO on the routed database (flow/vt_eco.tcl), as at the top
 $(PART)/vt_eco/inputs.hash: $(PART)/route/route.odb FORCE
-	$(call hash_inputs,$< flow/vt_eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+	$(call hash_inputs,$< flow/vt_eco.tcl flow/vt_apply.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/vt_eco/vt_eco.odb: $(PART)/vt_eco/inputs.hash
 	$(call run,$(OPENROAD) flow/vt_eco.tcl,uster_part,vt_eco)
+	$(call run,$(OPENROAD) flow/vt_apply.tcl,uster_part,vt_apply)
 
 $(PART)/final/inputs.hash: $(PART)/vt_eco/vt_eco.odb FORCE
 	$(call hash_inputs,$< flow/final.tcl flow/final_views.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
@@ -164,9 +165,10 @@ $(TOP)/route/route.odb: $(TOP)/route/detailed.hash
 # threshold-voltage ECO on the routed database: cells swapped for their twins of another flavour,
 # which share their layout, so that the routing stands (flow/vt_eco.tcl)
 $(TOP)/vt_eco/inputs.hash: $(TOP)/route/route.odb FORCE
-	$(call hash_inputs,$< flow/vt_eco.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$< flow/vt_eco.tcl flow/vt_apply.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/vt_eco/vt_eco.odb: $(TOP)/vt_eco/inputs.hash
 	$(call run,$(OPENROAD) flow/vt_eco.tcl,uster_top,vt_eco)
+	$(call run,$(OPENROAD) flow/vt_apply.tcl,uster_top,vt_apply)
 
 $(TOP)/final/inputs.hash: $(TOP)/vt_eco/vt_eco.odb FORCE
 	$(call hash_inputs,$< $(PART)/final/final.gds flow/final.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))

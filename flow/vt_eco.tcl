@@ -13,6 +13,8 @@ source flow/clock.tcl
 # - setup: cells on paths under vt_setup_target at the slow corner go one flavour faster
 #   (RVT to LVT, LVT to SLVT), each kept only if no path through it comes under vt_hold_floor at
 #   any corner (or under its hold slack before, where that was lower);
+# - clock gates: a gate whose enable still misses setup goes one flavour faster, judged on the
+#   whole design (below);
 # - data slew: the drivers of pins over vt_slew_target at the slow corner go one flavour faster,
 #   under the same hold guard;
 # - hold: cells on paths under vt_hold_target at any corner, the launching register included, go
@@ -26,7 +28,7 @@ source flow/clock.tcl
 # capacitance seen by the driver ahead are judged again on the full timing after each round. A
 # setup round tries every cell of each path under the target, a hold round at most one cell a
 # path, and each phase stops when a round keeps none or after vt_rounds rounds. The final stage
-# then reads this database.
+# then reads the routed database with these swaps made (flow/vt_apply.tcl).
 
 set dir [stage_dir vt_eco]
 load_kit
@@ -180,6 +182,45 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
   incr kept [expr {-[end_round "setup round $round"]}]
   dict incr counts setup $kept
   puts "vt_eco: setup round $round: $kept cells one flavour faster"
+  if {!$kept} break
+}
+
+# A clock gate's enable is checked against the gate's own clock pin, which sits near the root of
+# its branch, so a path into an enable can miss setup where every data cell is already SLVT (the
+# top's deq_ready paths). There the gate itself goes one flavour faster, which also shortens its
+# setup time; that moves its whole branch earlier, so it is judged on the whole design: kept only
+# if the worst setup slack at the slow corner improves and no more endpoints miss hold.
+proc clock_gate_endpoints {target} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+    set iterm [lindex [sta::sta_to_db_pin [get_property $path endpoint]] 0]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} { lappend gates $inst }
+  }
+  return $gates
+}
+dict set counts gate 0
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set kept 0
+  foreach gate [clock_gate_endpoints $vt_setup_target] {
+    set name [twin $gate 1]
+    if {$name eq ""} continue
+    set old [[$gate getMaster] getName]
+    set setup_before [worst_slack -max -corner slow]
+    set hold_before [hold_endpoints_under 0.0]
+    replace_cell [$gate getName] $name
+    sta::find_timing_cmd 1
+    if {[worst_slack -max -corner slow] > $setup_before && [hold_endpoints_under 0.0] <= $hold_before} {
+      lappend swaps [list [$gate getName] $old $name]
+      incr kept
+    } else {
+      replace_cell [$gate getName] $old
+      sta::find_timing_cmd 1
+    }
+  }
+  dict incr counts gate $kept
+  puts "vt_eco: clock gate round $round: $kept gates one flavour faster"
   if {!$kept} break
 }
 lappend lines [timing_line "setup swaps"]
@@ -354,7 +395,7 @@ foreach swap $swaps {
 }
 set changed 0
 set file [open $dir/reports/vt_eco.swaps w]
-puts $file "# cell, master in the routed layout, master after the ECO (written by flow/vt_eco.tcl)"
+puts $file "# cell, master in the routed layout, master after the ECO, separated by single spaces (written by flow/vt_eco.tcl)"
 dict for {name new} $final_masters {
   if {[dict get $first_masters $name] eq $new} continue
   puts $file "$name [dict get $first_masters $name] $new"
@@ -363,11 +404,13 @@ dict for {name new} $final_masters {
 close $file
 set file [open $dir/reports/vt_eco.rpt w]
 puts $file [join $lines \n]
-puts $file "swaps kept: setup [dict get $counts setup], slew [dict get $counts slew], hold [dict get $counts hold], clock [dict get $counts clock]; cells changed $changed"
+puts $file "swaps kept: setup [dict get $counts setup], clock gates [dict get $counts gate], slew [dict get $counts slew], hold [dict get $counts hold], clock [dict get $counts clock]; cells changed $changed"
 close $file
 puts "vt_eco: $changed cells changed flavour"
 
-write_db $dir/vt_eco.odb
+# Extraction drops the router's patches from this database (a trial that wrote it had thousands
+# of corner-spacing hits and 9 wires missing from the GDS), so it is not written: flow/vt_apply.tcl
+# makes the same swaps on the routed database as the router left it.
 report_stage vt_eco none
 set file [open $dir/reports/vt_eco.figures a]
 puts $file "vt_cells_changed $changed"

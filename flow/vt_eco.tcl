@@ -310,10 +310,15 @@ proc pin_inst {pin} {
   if {$iterm eq "" || $iterm eq "NULL"} { return "" }
   return [$iterm getInst]
 }
+# the sum of hold shortfalls under the target, with what lies under 0 ps counted
+# vt_clock_negative_weight times more, so that a swap that clears real misses wins over one that
+# only lifts endpoints inside the margin
 proc hold_shortfall {target} {
+  global vt_clock_negative_weight
   set sum 0.0
   foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
-    set sum [expr {$sum + $target - [get_property $path slack]}]
+    set slack [get_property $path slack]
+    set sum [expr {$sum + $target - $slack + $vt_clock_negative_weight * max(0.0, -$slack)}]
   }
   return $sum
 }
@@ -332,6 +337,7 @@ proc sink_clock_slew {inst} {
   return $worst
 }
 if {![info exists vt_clock_slew_ps]} { set vt_clock_slew_ps 60.0 }
+if {![info exists vt_clock_negative_weight]} { set vt_clock_negative_weight 10.0 }
 if {![info exists vt_clock_tries]} { set vt_clock_tries 150 }
 # each clock round takes about ten minutes at the top (a full timing update for each try), and
 # the third kept few in a trial (71, 51, then 8 swaps)

@@ -343,11 +343,16 @@ if {![info exists vt_clock_tries]} { set vt_clock_tries 150 }
 # the third kept few in a trial (71, 51, then 8 swaps)
 if {![info exists vt_clock_rounds]} { set vt_clock_rounds 3 }
 dict set counts clock 0
+# the constraints read again first, so that the port delays sit at the mean arrival as it now is
+read_constraints constraints/$top.func.sdc
+sta::find_timing_cmd 1
 set cost [hold_shortfall $vt_hold_target]
+set clock_setup_start [worst_slack -max -corner slow]
 for {set round 0} {$round < $vt_clock_rounds} {incr round} {
   set start [clock seconds]
   set kept 0
   set tried 0
+  set round_clock_swaps {}
   # the launch-side buffers of each failing path, worst path first, each buffer once a round
   set candidates {}
   foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count $vt_paths -endpoint_path_count 1 -sort_by_slack] {
@@ -377,6 +382,7 @@ for {set round 0} {$round < $vt_clock_rounds} {incr round} {
     if {$new_cost < $cost - 0.5 && $setup_after >= min($vt_setup_floor, $setup_before) \
           && $slew_after <= max($vt_clock_slew_ps, $slew_before)} {
       lappend swaps [list [$buffer getName] $old $name]
+      lappend round_clock_swaps [list $buffer $old $name]
       set cost $new_cost
       incr kept
     } else {
@@ -384,9 +390,29 @@ for {set round 0} {$round < $vt_clock_rounds} {incr round} {
       sta::find_timing_cmd 1
     }
   }
+  # The port delays are set at the registers' mean clock arrival, which the constraints pick
+  # when they are read (sign-off's at_mean_arrival), so a session that slows clock buffers keeps
+  # timing the ports against the register it picked before. In a trial (vt8) the session read
+  # setup +1.8 ps where a fresh one read -34.1 ps: the mean had moved 37 ps later. So the
+  # constraints are read again after each round, and the round's swaps are undone, last first,
+  # while the worst setup slack stays under min(vt_setup_floor, its value before the phase).
+  read_constraints constraints/$top.func.sdc
+  sta::find_timing_cmd 1
+  set undone 0
+  while {[worst_slack -max -corner slow] < min($vt_setup_floor, $clock_setup_start) && [llength $round_clock_swaps]} {
+    lassign [lindex $round_clock_swaps end] buffer old name
+    set round_clock_swaps [lrange $round_clock_swaps 0 end-1]
+    replace_cell [$buffer getName] $old
+    set swaps [lrange $swaps 0 end-1]
+    read_constraints constraints/$top.func.sdc
+    sta::find_timing_cmd 1
+    incr undone
+    incr kept -1
+  }
+  set cost [hold_shortfall $vt_hold_target]
   dict incr counts clock $kept
-  puts [format "vt_eco: clock round %d: %d of %d launch buffers one flavour slower, hold shortfall %.1f ps (%d s)" \
-    $round $kept $tried $cost [expr {[clock seconds] - $start}]]
+  puts [format "vt_eco: clock round %d: %d of %d launch buffers one flavour slower (%d undone on the constraints read again), hold shortfall %.1f ps, setup %.1f ps (%d s)" \
+    $round $kept $tried $undone $cost [worst_slack -max -corner slow] [expr {[clock seconds] - $start}]]
   if {!$kept} break
 }
 lappend lines [timing_line "clock swaps"]

@@ -381,6 +381,16 @@ route: twenty new cells route again, but with the hundreds that hold repair puts
 channels' edge registers the router's first pass breaks the wires of nets it was meant to keep
 (runs/top-eco.rst), so the stage stands outside the chain to the final stage.
 
+Ahead of the final stage at both levels, a threshold-voltage ECO (flow/vt_eco.tcl, with
+flow/vt_apply.tcl) swaps cells on the extracted routed layout for their twins of another
+flavour, which share their layout, so the routing stands: setup and data slew one flavour faster
+under a hold guard, hold one flavour slower under a setup guard, a clock gate faster where its
+enable misses setup, and launching clock buffers slower where a hold miss has no data cell left
+to slow. It met setup at both levels (partition -40.3 to +3.4 ps, top -57.9 to +1.7 ps at
+sign-off) and took the top's hold at FF from -39.6 to -24.6 ps (runs/vt-eco.rst). It adds no
+cell, so the top's remaining hold misses and Stepping B's margins still need the ECO that routes
+again.
+
 Resets
 ------
 

@@ -9,10 +9,10 @@ uster_part,core_area_um2,16054.4
 uster_part,die_area_um2,16336.9
 uster_part,excepted_endpoints,0
 uster_part,exceptions,2
-uster_part,hold_slack_ns,0.011441
+uster_part,hold_slack_ns,0.01029
 uster_part,period_ns,1.176
-uster_part,power_mw,28.6451
-uster_part,setup_slack_ns,-0.040263
+uster_part,power_mw,28.7103
+uster_part,setup_slack_ns,0.003377
 uster_part,synth_cells,40356
 uster_part,timed_endpoints,33654
 uster_part,wire_length_um,418648
@@ -26,10 +26,10 @@ uster_top,core_area_um2,188554
 uster_top,die_area_um2,189515
 uster_top,excepted_endpoints,396
 uster_top,exceptions,9
-uster_top,hold_slack_ns,-0.039568
+uster_top,hold_slack_ns,-0.024567
 uster_top,max_delays_ns,1.176
 uster_top,period_ns,1.176
-uster_top,setup_slack_ns,-0.057884
+uster_top,setup_slack_ns,0.001681
 uster_top,synth_cells,17097
 uster_top,timed_endpoints,33796
 uster_top,wire_length_um,1.1742e+06

@@ -44,6 +44,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $dir/final.spef
 foreach corner {slow fast} { read_spef -corner $corner $dir/final.spef }
+# The port delays sit at the registers' mean clock arrival, which the constraints pick when read;
+# read before extraction, they picked it on wires without parasitics, and this stage's report
+# read setup -25.8 ps on the top's inputs where the ECO's session, reading them on the extracted
+# parasitics, read +7.1 ps (trial vt9). So they are read again on the extracted parasitics.
+read_constraints constraints/$top.func.sdc
 
 report_stage final none
 report_clock_tree final

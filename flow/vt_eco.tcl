@@ -49,6 +49,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $dir/vt_eco.spef
 foreach corner {slow fast} { read_spef -corner $corner $dir/vt_eco.spef }
+# the port delays' reference register picked again, on the extracted parasitics (see the clock
+# phase below)
+read_constraints constraints/$top.func.sdc
 
 proc timing_line {label} {
   global vt_hold_target max_slew_ps

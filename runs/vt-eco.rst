@@ -135,7 +135,26 @@ the constraints afresh, read setup -34.1 ps on arr_desc into part_arr_desc: the 
 37 ps later (reference deq_desc[311]/CLK at 662.4 ps against 625.1 before). vt-top-1's clock
 phase moved it too little to show (its final stage and sign-off read +1.7 ps). Since 53be4d8 the
 stage reads the constraints again before the clock phase and after each round, and undoes the
-round's swaps, last first, while setup stays under its floor; trial vt9 runs that form.
+round's swaps, last first, while setup stays under its floor; trial vt9 ran that form (53be4d8).
+
+vt9, on top-route-4 over vt-part-1's views (scratch folder, 8 threads): the clock phase kept 123,
+58 and 64 swaps (none undone), 2,710 cells in all, and its session read setup +7.1 ps, hold -18.5
+ps at FF and -0.5 ps at SS. Its final stage, which then read the constraints before extraction,
+read setup -25.8 ps on the inputs (reference deq_desc[311]/CLK at 662.3 ps): picked on wires
+without parasitics, the reference sat elsewhere. With the constraints read again after
+extraction (58cc0a2, run on the same layout in a second scratch folder) the final stage read
++7.1 ps, as the session had. Sign-off on it (signoff-top-7, a clone of 312ab3b whose build
+links to the scratch layout):
+
+- setup met at every corner;
+- hold -18.5 ps at FF on 156 endpoints, 0.660 ns in all (vt-top-1: -24.6 ps on 220, 1.246 ns),
+  and -0.5 ps at SS on one shift path (vt-top-1: met);
+- port skew 96.7 ps at SS on 32 of 2,811 port registers (vt-top-1: 80.4 ps on 16): the clock
+  phase slows buffers above port registers with no regard to their skew;
+- data slew, clock slew, routing, lvs and drc as on vt-top-1.
+
+So vt9 trades port skew for hold, and vt-top-1 stays the layout of record. The clock phase needs
+a guard on the port registers' spread before it can replace vt-top-1; not yet written.
 
 What is left of hold on vt-top-1 (flow's extraction, 216 endpoints under 0 ps at FF, read with a
 scratch script): inputs arr_desc into their registers part_arr_desc (69), partition outputs into

@@ -31,7 +31,8 @@ globally routed first; 24 router violations after 20 passes, 2 h 58 min at 10 th
 ECO of commit 504ceb3 over vt-part-1's views, sign-off run signoff-top-6. Both sign-off runs and
 the own checks ran in the clean clone. Not yet in a signed-off layout: commit 8d9557b (tap roots
 centred; in a trial hold at the route stage -9.8 ps instead of -20.0 ps) and the ECO's later
-clock-phase changes (581094f, 53be4d8; trials vt8 and vt9 in the ECO record).
+changes (581094f, 53be4d8, 58cc0a2; trials vt8 and vt9 in the ECO record, vt9 signed off as
+signoff-top-7 but not taken, since it trades port skew for hold).
 
 - Partition (signoff-part-6): 21 groups pass, and slack passes on all its items (setup +3.4 ps at
   SS, was -40.3 ps; hold +10.3 ps at FF); the group failed only on its pending row, since
@@ -131,9 +132,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   ([runs/top-eco.rst](runs/top-eco.rst)). The top's remaining hold misses need such buffers: the
   threshold-voltage ECO has no data cell left to slow on them;
 - the threshold-voltage ECO stage as committed (its clock phase weighted towards real misses and
-  checked against the constraints read again, commits 581094f and 53be4d8) has run on the top
-  only as trials; the layouts of record were made by the stage of 504ceb3, run stage by stage in
-  the clean clone rather than by `make`;
+  checked against the constraints read again, commits 581094f and 53be4d8, and the constraints
+  read again after extraction, 58cc0a2) differs from the stage of 504ceb3 that made the layouts
+  of record. On the top it ran as trial vt9 (signoff-top-7): hold -18.5 ps at FF on 156
+  endpoints against -24.6 ps on 220, but port skew 96.7 ps on 32 port registers against 80.4 on
+  16 and one shift path 0.5 ps short of hold at SS, so its clock phase needs a guard on the port
+  registers' spread. The layouts of record were made by running the stages one by one in the
+  clean clone rather than by `make`;
 - `make signoff` has not yet run whole in one call from a clean checkout: at commit cd9ce28 it
   built both levels in a clean clone (the partition's stages reused by their hashes from
   clean-part-1) and ran the partition's sign-off, and the session ended during the top's

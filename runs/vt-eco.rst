@@ -151,7 +151,9 @@ links to the scratch layout):
   and -0.5 ps at SS on one shift path (vt-top-1: met);
 - port skew 96.7 ps at SS on 32 of 2,811 port registers (vt-top-1: 80.4 ps on 16): the clock
   phase slows buffers above port registers with no regard to their skew;
-- data slew, clock slew, routing, lvs and drc as on vt-top-1.
+- data slew, clock slew, routing, lvs and drc as on vt-top-1;
+- size, equiv and gatesim stopped on the scratch build, which held no synthesized netlist; that
+  is the set-up, not the layout.
 
 So vt9 trades port skew for hold, and vt-top-1 stays the layout of record. The clock phase needs
 a guard on the port registers' spread before it can replace vt-top-1; not yet written.

@@ -29,3 +29,8 @@ uncertainty_ns = [0.005, 0.035]
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
+
+# outline at RTL freeze: 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16400

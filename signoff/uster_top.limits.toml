@@ -79,8 +79,8 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.2
+# The SRAMs lie inside the partitions, which count at the top with the power of their own
+# sign-off run, 1.2 mW for each SRAM included there.
 
 # sustained rate of the slowest partition, from the top testbench's workload run
 [[goal]]
@@ -90,3 +90,8 @@ min = 850
 [[goal]]
 figure = "bench_dequeue_mdesc_per_s"
 min = 850
+
+# outline at RTL freeze: the partitions at their starting utilization, channels and edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 190000

@@ -15,6 +15,44 @@ global_placement -density $place_density -timing_driven {*}$place_options
 stitch_chains $scan_groups $scan_band
 repair_tie_fanout -separation 0.5 [join $tie_lo /]
 repair_tie_fanout -separation 0.5 [join $tie_hi /]
+
+# Ties for the SRAMs' constant pins, one for each run of sram_tie_fanout pins along the edge.
+# Split one a pin, the 64 write-mask ties of each SRAM crowded the band below its channel's
+# mouth, and each drew its own wire up the channel: 316 of the router's 434 violations left in
+# clean-part-1 lay among them in one 10 um tile. One tie for all 64 pins gave 355 ps of slew on
+# its 320 fF of pins.
+foreach sram [macro_insts $sram_master] {
+  set tied {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[$other isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend tied [list [[$inst getMaster] getName] $y $iterm $net $inst $x]
+      }
+    }
+  }
+  set index 0
+  set kept_master ""
+  foreach item [lsort -index 0 [lsort -integer -index 1 $tied]] {
+    lassign $item master y iterm net tie x
+    if {$index % $sram_tie_fanout == 0 || $master ne $kept_master} {
+      set kept $net
+      set kept_master $master
+      set index 0
+      $tie setLocation [expr {$x - [dbu [expr {$sram_channel / 2}]]}] \
+        [expr {[[$sram getBBox] yMin] - [dbu $sram_mouth_gap]}]
+    } else {
+      reconnect $iterm $kept
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    incr index
+  }
+}
+
 check_constraints
 
 # Data nets are repaired to a tighter slew than the sign-off limit, as margin for later

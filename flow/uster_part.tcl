@@ -18,6 +18,8 @@ set aspect_ratio 1.6
 set core_margin 0.54
 set sram_channel 5.0
 set sram_halo 1.0
+# a tie drives eight of an SRAM's constant pins (40 fF)
+set sram_tie_fanout 8
 set tap_distance 25
 set max_layer M5
 
@@ -71,7 +73,9 @@ set clock_layers M4-M5
 set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Leaf clusters at most 30 um across: at 40 um the far registers of u_admit's leaf nets read
+# 62.5 ps of clock slew at TT after routing (clean-part-1), over sign-off's 60 ps there.
+set cts_cluster_diameter 30
 # No non-default rule on the tree's nets: the builder gives every gated subtree a BUFx16f root
 # beside its gate, and with double spacing on each root net, 32 such nets in one 10 um tile
 # held 2,141 of the detailed router's 9,278 violations after its fifth pass.

@@ -205,3 +205,79 @@ Every one held for the plan, and the fixes are now in the Interface.
        sized for the burst and the descriptors in flight (Interface, Transmit shaper).
      - ets, check "shaper credit cap after a long pause" (2,986 bytes above the rate)
      - passes
+
+The move of the top's ``clk`` port from the north edge to the south edge changed the clock
+structure, so the changed plan was reviewed again in the same way, from the requirements and the
+plan alone. The move itself held: nothing in the requirements fixes the clock port's edge, the
+pin counts recompute, and the distances and the saving follow from the pin coordinates. The
+faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 16 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - The plan held the top's insertion delay to 350 ps. The trunk to the farthest partition
+       pin (0.3 ps/um x 370 um) and that pin's lead of about 240 ps already take about 350 ps,
+       before the root, the sub-roots and the drops, so the figure cannot be met from any port
+       position.
+     - medium
+     - The plan gives the derived figure, about 500 ps at SS, and takes its OCV from the port
+       budgets (Clocks and modes).
+     - trial U of the top's tree: mean register arrival 482.9 ps at SS
+     - done
+   * - K2
+     - The port budgets were computed as if the edge registers sat on short branches of the
+       tree. Every cluster is padded to one mean of about 490 ps, so a port path also loses
+       about 25 ps of OCV on the clock and the register's offset from the mean.
+     - medium
+     - The budgets' text states both terms and the sign-off port window of 58.8 ps that bounds
+       the offset (Timing budgets).
+     - sign-off, clocks (port skew) and slack
+     - open
+   * - K3
+     - An input with a minimum delay of 0 from the mean misses hold by the OCV on its capture
+       clock (about 29 ps at FF) plus the register's lateness, on about 1,640 input bits, which
+       threatens Stepping B's 8% cap on hold buffers.
+     - medium
+     - Input registers clocked 25 ps early (trial V) raised the tree stage's hold buffers from
+       8,228 to 8,942: they are half of the top's registers on ``clk``, so the mean moved with
+       them and the paths out of them lost the same margin. The plan budgets about 35 ps of
+       delay at FF on each input path instead.
+     - hold-buffer share of each level (Stepping B)
+     - open
+   * - K4
+     - The top floorplan section still gave the estimated sites (143 x 90 um partitions,
+       483 x 319 um die), on which the former port at 345.7 um would lie in the notch and the
+       pin coordinates of the clock derivation do not follow.
+     - medium
+     - The section gives the sites, channels, die and notch of the hardened partition's
+       outline.
+     - floorplan check (channels, margins, notch)
+     - done
+   * - K5
+     - The distance formula assumed monotone paths for every pin. Partition 7's pin needs a
+       detour to the channel at x = 188 um, 336 um rather than 309 um from the port.
+     - low
+     - The derivation adds the detour; partitions 5 and 6 stay the farthest.
+     - none needed
+     - done
+   * - K6
+     - The port sits at 202 um while the stated best place is 215 um.
+     - low
+     - The plan states the cost, 13 um or about 4 ps.
+     - none needed
+     - done
+   * - K7
+     - The east edge's pin spacing per layer was given as 0.25 um; 1,392 pins alternating on two
+       layers over 233 um stand 0.335 um apart on each.
+     - low
+     - Corrected in the pin counts.
+     - none needed
+     - done

@@ -345,13 +345,19 @@ busy and done flags into ``mgmt_clk``, each through ``lib_sync2``, and ``rst_n``
 follows them has passed the two synchronizer flops. The paths between the two clocks are bounded
 to one ``clk`` period of wire delay and have no hold check.
 
-The partition's clock pin sits in the middle of its south edge. The top's ``clk`` tree starts at
-the north edge and runs in the channels to the eight partition clock pins and the top's flops,
-balanced against each partition's insertion delay as given by its abstract. ``mgmt_clk`` has a
+The partition's clock pin sits in the middle of its south edge. The top's ``clk`` port sits on the
+south edge, about 200 um from the west edge, between the dequeue pins of the first and second
+partition columns. Its tree runs in the channels to the eight partition clock pins and the top's
+flops, balanced against each partition's insertion delay as given by its abstract. ``mgmt_clk`` has a
 small tree in the bridge area on the north edge. Both trees are built to meet 80 ps at the slow
-corner. Within each level the skew between register clock pins is held to 60 ps and the
-insertion delay to 350 ps, so that the port budgets above keep their margin. Clock gating uses ``ICGx1`` cells inserted by Yosys ``clockgate``, with their test enable
-tied to ``scan_en``, and the two ``ICGx1`` cells of each SRAM wrapper.
+corner. Within each level the skew between register clock pins is held to 60 ps. The
+partition's insertion delay is about 260 ps at SS. The top's cannot be less than the trunk to the
+farthest partition pin plus that pin's lead, about 0.3 ps/um x 370 um + 240 ps = 350 ps, before
+the root, the sub-roots and the drops, so it is about 500 ps at SS (derived below). Its 5% OCV,
+about 25 ps on a clock path that a port path does not share with the reference register, is
+taken from the port budgets (see Timing budgets). Clock gating uses ``ICGx1`` cells inserted by
+Yosys ``clockgate``, with their test enable tied to ``scan_en``, and the two ``ICGx1`` cells of
+each SRAM wrapper.
 
 As built at the top (flow/tree_trunk.tcl): the top's registers on ``clk`` are split into about
 28 clusters along the channel and margin edges, and each cluster has a tap fed from a root
@@ -365,7 +371,22 @@ partition pin at that mean less the clock tree path of its timing view. Partitio
 590 um of channel from the port and cannot come early enough even from the root, so the whole
 tree is set later by its miss: the insertion delay at SS is about 560 ps, above the 350 ps set
 above, while the port registers came within -28 and +64 ps of their mean at the tree stage
-(runs/top-clock-trials.rst). Long leaf nets of gated banks split across a partition get a
+(runs/top-clock-trials.rst).
+
+The partition pins set the whole tree, because each must lead the top's registers by its view's
+clock tree path (about 240 ps at SS), so the port goes where its distance to the farthest
+partition pin is least. The pins lie 82.5 um from each partition's west edge on its south edge,
+at x = 97.6, 270.9 and 444.1 um and y = 15.1, 127.4 and 239.8 um. Along the channels the
+distance from a port at (x, 0) on the south edge is |x - pin x| + pin y for the pins of the first
+and third columns. The second column's pins need a detour to the channel that ends at
+x = 188 um, which adds 2 (x - 188) um where the port lies east of that channel and the pin is not
+in the south row (partition 7 is then 336 um away from x = 202 um). The largest distance is least at x = 215 um,
+where partitions 5 and 6 are both 357 um away, against 590 um from the former port on the north
+edge (345.7 um) to partition 0. The top's own farthest registers, at the top of the west and east margins, are about
+560 um away, and need no lead. At about 0.3 ps per um of buffered chain at SS, the 220 um saved
+is worth about 70 ps of insertion delay. The port sits between the first and second columns'
+dequeue pins, at about 202 um and 370 um from partition 5's pin, which costs 13 um (about 4 ps)
+against the best place. Long leaf nets of gated banks split across a partition get a
 buffer at each end of a wire over it.
 
 The top's first global route takes the clock nets alone and then routes the signals around them
@@ -592,8 +613,15 @@ ports                          external  left inside   path inside
 ``reg_*`` (``mgmt_clk``)       4.0 ns    about 5.7 ns  pin to bridge register and back
 =============================  ========  ============  ==========================================
 
-The edge registers are placed in the margins next to their pins, on short branches of the clock
-tree, so that clock insertion delay takes little of these budgets.
+The edge registers are placed in the margins next to their pins. Every cluster of the top's
+tree is padded to one mean arrival, about 490 ps at SS, so an edge register's clock is as long as
+any other's. A port's delay counts from the reference register that has the mean arrival, and
+the capture or launch clock shares none of its path with that register's, so each budget above
+also loses the 5% OCV of about 25 ps at SS, and the register's own offset from the mean, which
+the port window at sign-off holds to 58.8 ps. An input's minimum delay of 0 leaves its hold check
+the same OCV, about 29 ps at FF on a 290 ps tree, plus that offset, so every input path needs
+about 35 ps of delay at FF between the pin and its register, in hold buffers where the wire does
+not give it.
 
 Every partition input is registered at its pin and every output comes from a flip-flop. The
 partition is hardened with an input and output delay of 700 ps on every port except the clock,
@@ -653,26 +681,29 @@ The top is an L of 3 x 3 partition sites with the northeast site left out as the
 holds the pipe's time-sync and management block. All eight partitions are placed in R0, so their
 pins face south.
 
-==========  ============  ============  =============
+==========  ============  ============  =========================
 row         partitions    y origin      x origins
-==========  ============  ============  =============
-south       P0, P1, P2    15            15, 170, 325
-middle      P3, P4, P5    117           15, 170, 325
-north       P6, P7        219           15, 170
-==========  ============  ============  =============
+==========  ============  ============  =========================
+south       P0, P1, P2    15.12         15.120, 188.352, 361.584
+middle      P3, P4, P5    127.44        15.120, 188.352, 361.584
+north       P6, P7        239.76        15.120, 188.352
+==========  ============  ============  =========================
 
-The width is 15 + 3 x 143 + 2 x 12 + 15 = 483 um and the height 15 + 3 x 90 + 2 x 12 + 10 =
-319 um, with channels of 12 um, margins of 15 um on the west, south and east edges for the edge
-registers and 10 um on the north edge. The notch starts in the middle of the channels next to the
-missing site, so it measures 164 x 106 um, 11% of the 483 x 319 um box. These sizes follow the
-partition's and are estimates. No cell, wire or grid shape may enter the notch, so it is covered
-by placement and routing blockages on every layer.
+The sites follow the hardened partition's outline of 161.352 x 101.250 um. They step by
+173.232 um and 112.32 um, the partition plus a 12 um channel rounded down to the grid of the rows
+and the partitions' straps, so the channels are 11.88 um between columns and 11.07 um between
+rows. With margins of 15 um on the west, south and east edges for the edge registers and 10 um on
+the north edge, the die is 538.272 x 352.080 um. The notch starts in the middle of the channels
+next to the missing site, at (355.6, 234.2) um, so it measures 182.6 x 117.9 um, 11.4% of the
+box. No cell, wire or grid shape may enter the notch, so it is covered by placement and routing
+blockages on every layer.
 
 P0 to P2 face their pins to the dequeue margin, P3 to P5 and P6 to P7 to the channels below
 them. ``top_pool`` sits at the channel crossing between P0, P1, P3 and P4, and the register bridge
 on the north edge above P6 and P7. Arrivals enter on the west edge, dequeues leave on the south
-edge, PFC records and requests use the east edge below the notch, and the clocks, resets,
-register port and scan pins are on the north edge.
+edge, PFC records and requests use the east edge below the notch, and ``mgmt_clk``, the resets,
+register port and scan pins are on the north edge. ``clk`` is on the south edge (see Clocks and
+modes).
 
 Top cells are placed only in the channels and margins, about 33,000 um2, of which the top's
 14,000 cells take about 2,700 um2 (estimate). Adjacent channels and margins are one partition
@@ -697,15 +728,15 @@ Top, from Interface, Top ports:
 =======================  ======  =======  =====  ============================================
 edge                     inputs  outputs  total  ports
 =======================  ======  =======  =====  ============================================
-north                    91      69       160    clocks, resets, register port, scan
+north                    90      69       159    ``mgmt_clk``, resets, register port, scan
 west                     520     352      872    arrivals, ``arr_ready``, drop reports
-south                    8       520      528    dequeues
+south                    9       520      529    dequeues, ``clk``
 east, below the notch    1,112   280      1,392  PFC records and requests
 total                    1,731   1,221    2,952
 =======================  ======  =======  =====  ============================================
 
-The east edge is the densest, 1,392 pins on 213 um, one per 0.153 um. Its pins use both M4 and
-M6, about 0.25 um apart on each. The west pins use M4 and M6, the north and south pins M5 and M7.
+The east edge is the densest, 1,392 pins on the 233 um below the notch, one per 0.167 um. Its
+pins alternate between M4 and M6, so they stand 0.335 um apart on each. The west pins use M4 and M6, the north and south pins M5 and M7.
 
 Power grid
 ----------

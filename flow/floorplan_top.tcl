@@ -126,12 +126,13 @@ foreach {edge patterns} $pin_edges {
     }
     if {![string match [lindex $patterns $group] $name]} continue
     set slice [slice_of $name $widths]
-    lappend pins [list [edge_key $edge $slice] $group [regsub {\[\d+\]$} $name ""] [bit_of $name] $name]
+    set key [expr {[dict exists $pin_keys $name] ? [dict get $pin_keys $name] : [edge_key $edge $slice]}]
+    lappend pins [list $key $group [regsub {\[\d+\]$} $name ""] [bit_of $name] $name]
   }
   set pins [lsort -integer -index 3 $pins]
   set pins [lsort -index 2 $pins]
   set pins [lsort -integer -index 1 $pins]
-  set pins [lsort -integer -index 0 $pins]
+  set pins [lsort -real -index 0 $pins]
 
   set vertical [expr {$edge in {left right}}]
   set layers [expr {$vertical ? $pin_hor_layers : $pin_ver_layers}]

@@ -32,13 +32,18 @@ set core_margin 0.54
 set tap_distance 25
 set max_layer M7
 
-# pins by edge: arrivals west, dequeues south, PFC east below the notch, the rest north
+# Pins by edge: arrivals west, dequeues south, PFC east below the notch, the rest north. The
+# clock port goes on the south edge between the first and second columns' dequeue pins (key 2.5,
+# after partitions 0, 3 and 6), about 200 um from the west edge, where its distance to the
+# farthest partition clock pin is least: on the north edge it was 590 um of channel from
+# partition 0's pin, which set the whole tree's insertion delay.
 set pin_edges {
   left   {arr_*}
-  bottom {deq_*}
+  bottom {deq_* clk}
   right  {pfc_*}
-  top    {reg_* clk rst_n mgmt_clk mgmt_rst_n scan_*}
+  top    {reg_* rst_n mgmt_clk mgmt_rst_n scan_*}
 }
+set pin_keys {clk 2.5}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}

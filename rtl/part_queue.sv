@@ -24,9 +24,9 @@ module part_queue (
   logic [7:0]  read_enable;
   logic [6:0]  read_address;
   logic [7:0]  read_returned;
-  logic [7:0]  read_select;
+  logic [3:0]  pair_select;
   logic [63:0] macro_data [8];
-  logic [63:0] read_word [8];
+  logic [63:0] pair_word [4];
 
   // write address
   // the tail of a queue moves when its word is written, one cycle after the
@@ -56,11 +56,13 @@ module part_queue (
     if (!rst_n) begin
       read_enable   <= '0;
       read_returned <= '0;
-      read_select   <= '0;
+      pair_select   <= '0;
     end else begin
       read_enable   <= read_valid ? 8'(1) << read_index[2:0] : '0;
       read_returned <= read_enable;
-      read_select   <= read_returned;
+      for (int p = 0; p < 4; p++) begin
+        pair_select[p] <= read_returned[2 * p] | read_returned[2 * p + 1];
+      end
     end
   end
 
@@ -106,17 +108,21 @@ module part_queue (
       .write_data    (write_data),
       .read_data     (macro_data[e])
     );
-
-    always_ff @(posedge clk) begin
-      read_word[e] <= macro_data[e];
-    end
   end
 
   // read data select
+  // neighbouring macros share a register, loaded from the one that was read; with a register
+  // for each macro, the words of macros across the row met in one multiplexer under its middle
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    always_ff @(posedge clk) begin
+      pair_word[p] <= read_returned[2 * p + 1] ? macro_data[2 * p + 1] : macro_data[2 * p];
+    end
+  end
+
   always_comb begin
     read_data = '0;
-    for (int e = 0; e < 8; e++) begin
-      read_data |= read_word[e] & {64{read_select[e]}};
+    for (int p = 0; p < 4; p++) begin
+      read_data |= pair_word[p] & {64{pair_select[p]}};
     end
   end
 

@@ -171,3 +171,51 @@ came out byte for byte the same as route-2's, whose stage hashes had been rewrit
 the router's violation counts pass by pass were the same (434 after 20 passes). The partition's
 figures in the README therefore stand for a clean rebuild. The top has not yet been rebuilt in
 that folder, and ``make signoff`` has not run there.
+
+Third pass: ties and the read multiplexer (route-3 trials)
+=========================================================
+
+In clean-part-1's router report, 316 of the 434 violations left after 20 passes lay in one 10 um
+tile at x 70 to 80 um, y 60 to 70 um, and 92% of them between y 60 and 70 um, the band just below
+the SRAM row (whose bottom is at 67.1 um). That tile held 79 ``TIEHIx1`` cells: the 512
+write-mask pins (``wmask_in``, tied high) had each been given a tie cell of its own by
+``repair_tie_fanout``, and each drew its own wire up the channel to pins 22 to 30 um above the
+mouth. Trial route-3a gave each run of eight mask pins one tie at the channel's mouth (one tie for
+all 64 read 355 ps of slew on its 320 fF), 64 ties in place of 512, and built the leaf clusters at
+most 30 um across. It ran from placement at 8 threads and detailed routing at 10 threads, on
+the same floorplan as clean-part-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-part-1
+     - route-3a
+   * - cells after placement
+     - 45,081
+     - 44,631
+   * - setup, hold after global route
+     - -26.2, +15.0 ps
+     - -23.3, +15.0 ps
+   * - data pins over 100 ps after global route
+     - 42
+     - 20
+   * - router violations, passes 0 to 7
+     - 35,342 14,141 13,385 4,147 2,859 2,260 1,988 1,716
+     - 36,303 15,433 14,624 5,727 4,473 3,785 3,316 3,139
+
+The router did no better, and its report after pass 5 still had 3,104 of its 3,785 violations
+between y 60 and 70 um, 1,754 of them at x 70 to 90 um, so the run was stopped after pass 7. The
+ties were not the cause. The cells of that stretch were read from the global-route database: 185
+``BUFx4`` (the shared SRAM inputs' buffers at the mouths), 134 scan flip-flops, 116 ``BUFx2``,
+51 ``OA222x2`` and 30 ``OA22x2``. The read multiplexer's first gates were traced back through
+buffers to the macros whose words they take: most combine macros far apart in the row, such as
+1, 2 and 6 (19 gates), 0, 4 and 5 (18) or 2, 3 and 6 (15). Synthesis groups the eight words as
+it likes, so all 512 read-data wires run along the band to the middle of the row, where the
+horizontal layers (M2 and M4 only) are shared with the write data and addresses going the other
+way.
+
+The RTL now registers neighbouring macros' words together: each pair of macros has one 64-bit
+register, loaded from the macro that was read, and the final select takes four registers. The
+words meet only their neighbour's before the register, so at most 128 read-data wires cross the
+middle of the band, and the read registers fall from 512 to 256.

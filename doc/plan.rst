@@ -152,7 +152,8 @@ S0     issue if the shaper credit is not negative and an output FIFO entry is fr
        head moved
 S1     SRAM read enable and address registers
 S2     SRAM read
-S3     read word register and select, deficit and shaper charges from the length read
+S3     read word register of the macro's pair and select, deficit and shaper charges from the
+       length read
 out    output register driving ``deq_valid`` and ``deq_desc``, or the three-entry buffer behind it
 =====  ==========================================================================================
 
@@ -744,8 +745,31 @@ Power grid
 The partition grid has M1 and M2 rails on every row and M5 straps, which cross the SRAMs and join
 their M4 supply stripes. The supply pins are the M5 straps. The top has the same grid in its
 channels and margins, and M8 and M9 straps over the whole L except the notch, with via stacks
-from M8 down onto the partitions' M5 straps. The strap pitches are set by the power grid script
-and confirmed by the first IR run.
+from M8 down onto the partitions' M5 straps.
+
+The first IR run at the top (on the layout of signoff-top-6, with 1.6 um straps every 20 um on M8
+and M9) read 4.2% on VSS and 4.0% on VDD, at the supplies of partitions 4 and 1. A partition
+draws about 41 mA, and all of it passes through the M8 straps and the stacks above it. Grids
+built again on that layout and run through sign-off's IR check gave these drops (the worse rail).
+Built over routed wires, each of the denser grids lost 105 to 126 of its stack vias where a wire
+was in the way, so these figures are a little pessimistic.
+
+===================================================  ==========
+M8 and M9 straps                                     IR drop
+===================================================  ==========
+M8 and M9 1.6 um every 20 um                         4.20%
+M9 6 um every 20 um (VSS; over the deck's 2 um)      3.85%
+M8 2 um every 8 um                                   2.00%
+M8 2 um every 8 um, stacks limited to four cut rows  2.52%
+M8 2 um every 8 um, M9 2 um every 10 um              1.73%
+M8 2 um every 6 um, M9 2 um every 10 um              1.34%
+===================================================  ==========
+
+M8 and M9 are at their widest at 2 um, M8 every 8 um and M9 every 10 um. A stack from M5 to M8
+takes the M6 and M7 tracks under the M8 strap's width, so over the partitions these straps hold
+back half of the M6 tracks (a sixth before). Every 6 um would hold back two thirds for 0.4% less
+drop. The bumps stay at 40 um along a row for each rail, and each feeds every strap of its rail
+under its 16 um pad.
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add.
 
@@ -758,8 +782,7 @@ top                     2%      bumps at 40 um pitch, modelled as pad-sized sour
 both                    3%      per rail, VDD and VSS
 ======================  ======  ==============================================================
 
-Both analyses assume 1.2 mW per SRAM. The L holds about 84 bump sites at 40 um pitch, about
-42 for each net.
+Both analyses assume 1.2 mW per SRAM. On the L the model places 83 VDD and 79 VSS bumps.
 
 Power estimate
 --------------

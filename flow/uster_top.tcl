@@ -55,9 +55,14 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set upper_width 1.6
+# M8 and M9 at their widest (2 um), M8 every 8 um and M9 every 10 um. With both at 1.6 um every
+# 20 um, static IR read 4.2% at the top against its 2% (partition 4's supply, signoff-top-6's
+# layout): each partition draws its 41 mA through the M8 straps and stacks above it.
+set upper_width 2.0
 set upper_spacing 0.4
-set upper_pitch 20.0
+set upper_offset 10.0
+set m8_pitch 8.0
+set m9_pitch 10.0
 
 # scan chains by clock port
 set scan_groups {clk {32 33 34} mgmt_clk {35}}

@@ -1,10 +1,12 @@
 source flow/common.tcl
 
-# Bumps of 16 um on a 50 um row pitch, VDD and VSS on alternate M9 strap pairs, so that each
-# rail's bumps stand 40 um apart along a row. Each bump feeds its strap at five points under
-# the pad, since a single point on the thin M9 reads twice the drop of a pad.
+# Bumps of 16 um on a 50 um row pitch, each rail's bumps 40 um apart along a row and the VSS
+# columns halfway between the VDD ones, starting at each rail's first M9 strap. Each bump feeds
+# every strap of its rail under the pad at five points, since a single point on the thin M9
+# reads twice the drop of a pad.
 set pad 16.0
 set row_pitch 50.0
+set bump_pitch 40.0
 set point_step 4.0
 set odb [expr {[info exists ::env(BUMP_ODB)] ? $::env(BUMP_ODB) : "$out/floorplan/floorplan.odb"}]
 set output [expr {[info exists ::env(BUMP_OUT)] ? $::env(BUMP_OUT) : "signoff/${top}.bumps.toml"}]
@@ -27,21 +29,24 @@ set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 set die [[block] getDieArea]
 set rows [expr {int(([um [$die yMax]] - [um [$die yMin]]) / $row_pitch)}]
-foreach net {VDD VSS} first {0 1} {
-  set index 0
-  foreach strap [straps $net] {
-    lassign $strap x bottom top
-    if {($index - $first) % 2 == 0} {
-      for {set row 0} {$row < $rows} {incr row} {
-        set y [expr {[um [$die yMin]] + ($row + 0.5) * $row_pitch}]
-        if {$y - $pad / 2 < $bottom || $y + $pad / 2 > $top} continue
+foreach net {VDD VSS} shift {0.0 0.5} {
+  set all [straps $net]
+  if {![llength $all]} { error "bumps: no $net strap on M9 in $odb" }
+  set last [lindex $all end 0]
+  for {set column [expr {[lindex $all 0 0] + $shift * $bump_pitch}]} {$column <= $last + 1e-6} {set column [expr {$column + $bump_pitch}]} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {[um [$die yMin]] + ($row + 0.5) * $row_pitch}]
+      set fed 0
+      foreach strap $all {
+        lassign $strap x bottom top
+        if {abs($x - $column) > $pad / 2 || $y - $pad / 2 < $bottom || $y + $pad / 2 > $top} continue
         for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $point_step}]} {
           dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
         }
-        dict incr bumps $net
+        set fed 1
       }
+      if {$fed} { dict incr bumps $net }
     }
-    incr index
   }
   if {![dict get $bumps $net]} { error "bumps: no $net strap on M9 in $odb" }
 }

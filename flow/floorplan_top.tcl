@@ -47,6 +47,10 @@ foreach inst $parts {
 # the notch runs from the middle of the channels beside it to the die's northeast corner
 set notch_x [expr {$origin_x + 2 * $step_x - ($step_x - $part_width) / 2}]
 set notch_y [expr {$origin_y + 2 * $step_y - ($step_y - $part_height) / 2}]
+# Its south edge moves down to the middle of a row. On a row's edge it cut the top rail of the
+# row below, which then had no via to the grid (PSM-0069) with partitions of 100.98 um.
+set row_height [um [[[lindex [[block] getRows] 0] getSite] getHeight]]
+set notch_y [expr {$core_margin + (floor(($notch_y - $core_margin) / $row_height - 0.5) + 0.5) * $row_height}]
 set notch [list $notch_x $notch_y $die_width $die_height]
 puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, notch from %.3f %.3f" \
   $die_width $die_height $part_width $part_height $notch_x $notch_y]

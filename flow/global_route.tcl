@@ -73,6 +73,64 @@ repair_routed {
   repair_hold $hold_margin_ps route
 } $dir/reports/congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
+
+# Drivers of data nets over the repair slew on the routed parasitics go up in size. Repair works
+# on placement parasitics at the top, and there the global route left 1,681 data pins over 100 ps
+# and 148 over 150 ps (trial U), most behind BUFx2 and BUFx3 repeaters on nets of 60 to 110 um.
+proc drive_of {name} {
+  if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> family size fast flavour]} { return "" }
+  return [list $family $flavour [expr {$size + ($fast eq "f" ? 0.5 : 0)}]]
+}
+
+proc stronger_master {name} {
+  global dont_use stronger
+  if {[info exists stronger($name)]} { return $stronger($name) }
+  lassign [drive_of $name] family flavour drive
+  if {$family eq "" || [regexp {^(TIE|DFF|SDF|DHL|DLL|ICG|HB|FILL|TAP)} $family]} { return "" }
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      lassign [drive_of $other] other_family other_flavour other_drive
+      if {$other_family ne $family || $other_flavour ne $flavour || $other_drive <= $drive} continue
+      if {[llength [lmap pattern $dont_use {expr {[string match $pattern $other] ? 1 : [continue]}}]]} continue
+      if {$other_drive < $best_drive} { set best $other; set best_drive $other_drive }
+    }
+  }
+  set stronger($name) $best
+  return $best
+}
+
+proc upsize_slow_drivers {limit rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set drivers {}
+    set over 0
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew > $worst} { set worst $slew }
+      }
+      if {$driver eq "" || $worst <= $limit} continue
+      incr over
+      set next [stronger_master [[$driver getMaster] getName]]
+      if {$next ne ""} { lappend drivers $driver $next }
+    }
+    puts "route: drive round $round, $over data nets over $limit ps, [expr {[llength $drivers] / 2}] drivers to size up"
+    if {![llength $drivers]} break
+    global_route -start_incremental
+    foreach {inst master} $drivers { replace_cell [$inst getName] $master }
+    detailed_placement
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+}
+upsize_slow_drivers $repair_slew_ps 5
 check_legal
 
 set overflow [overflow_count $dir/reports/congestion.rpt]

@@ -237,3 +237,61 @@ channel above a partition. The insertion delay stays near 560 ps, set by the lat
 pin: the partitions' registers lie 237 ps (their views' clock tree path) behind their pins, so
 the top's registers cannot come earlier than partition 0's pin plus that.
 
+
+Trials T0, U and V: the clock port on the south edge
+----------------------------------------------------
+
+The top's taps are padded to a target that the latest partition pin sets, and that pin lay
+590 um of channel from the clock port on the north edge. The port was moved to the south edge
+between the first and second columns' dequeue pins (x = 202 um, 370 um from the farthest
+partition pin; the plan derives the place). The three trials ran the top's floorplan,
+placement and tree stages of the same commit on the views of vt-part-1, at 6 threads, with
+placement parasitics. T0 is the control with the port on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree stage, SS)
+     - T0, north edge
+     - U, south edge
+     - V, U with early input registers
+   * - taps' target
+     - 563.4 ps
+     - 485.5 ps
+     - 512.3 ps
+   * - register insertion, mean and max
+     - 560.7, 636.0 ps
+     - 482.9, 558.2 ps
+     - 495.1, 567.3 ps
+   * - setup, hold after repair
+     - -12.8, +14.9 ps
+     - -1.6, +14.4 ps
+     - -10.9, +14.8 ps
+   * - hold buffers
+     - 8,671
+     - 8,228
+     - 8,942
+   * - cells
+     - 50,366
+     - 49,753
+     - 51,000
+   * - worst clock pin
+     - 66.6 ps
+     - 70.3 ps
+     - 64.8 ps
+
+The hold buffers of U were traced back to what drives their chain: 2,492 start at a register,
+2,127 at an input port's buffer, 1,428 at a ``pfc_rx_time`` port and 1,156 at an ``arr_desc``
+port. An input's minimum delay of 0 counts from the reference register that has the mean
+arrival, and OpenSTA removes no common-path pessimism between that register's clock and the
+capture register's, so at FF the whole path of about 290 ps carries the 5% derate twice::
+
+    289.0   clock network delay of the reference register (early)
+    361.9   data arrival at part_arr_desc[100]/D after five hold buffers
+    ...     capture clock (late) on the same tap, 5 ps uncertainty
+
+Trial V gave the registers that take a data input (``arr_*``, ``pfc_rx_*``, ``deq_ready``; 1,632
+of the 3,271 on ``clk``) taps of their own, padded to 25 ps ahead of the others. Since they are
+half of the registers, the mean moved with them, and the paths out of them into the other
+registers lost the margin that the inputs gained: the hold buffers at registers rose from 2,492
+to 3,396 and the total to 8,942. The change was taken out again. U's port is the flow's.

@@ -841,3 +841,15 @@ RTL freeze: declared at commit 1a9c283. Its last change put a reset on ``part_he
 division step register, for the four-state reset check, which found ``pfc_tx_valid`` unknown
 after reset through that register's gates. From that commit on, an RTL change needs a reason
 from a report, a review or a failing test, and the commit that makes it names the reason.
+
+Changes after the freeze:
+
+=========  ===========================================  ====================================
+commit     change                                       reason
+=========  ===========================================  ====================================
+7a86806    ``part_queue`` registers each pair of        the partition's router report: its
+           neighbouring macros' read words together,    last violations lay where all 512
+           from the macro that was read, and selects    read-data wires met one multiplexer
+           among four registers (256 read flip-flops,   under the middle of the SRAM row
+           was 512); same latency                       (runs/partition-route.rst)
+=========  ===========================================  ====================================

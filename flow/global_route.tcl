@@ -60,7 +60,9 @@ proc repair_routed {script report} {
   repair_parasitics
   uplevel #0 $script
   if {!$early} { global_route -start_incremental }
-  detailed_placement
+  # A repeater that repair puts beside an SRAM pin near the top of its channel is over 27 um
+  # from any row, the placer's default reach (DPL-0036 in route-3b).
+  detailed_placement -max_displacement {60 60}
   global_route -end_incremental -congestion_report_file $report
 }
 unset_case_analysis [get_ports scan_en]

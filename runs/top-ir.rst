@@ -1,0 +1,45 @@
+Top power and IR drop
+=====================
+
+Once the locked limits stopped naming the SRAMs at the top, sign-off's power and IR groups ran on
+the top of record (vt-top-1, run top-power-1, `--only power,ir` in the clean clone at 870bf9f).
+Power passed: 263.1 mW in all, each partition counted with the 28.71 mW of its own sign-off run.
+IR did not::
+
+    fail drop/VSS: 4.201 % (at most 2), 29.4 mV at g_part[4].u_part (267.492, 178.058)
+    fail drop/VDD: 4.0376 % (at most 2), 28.3 mV at g_part[1].u_part (267.684, 65.747)
+
+The top's own cells read at most 2.3% (0.684 V, in the channel between partitions 4 and 5), and
+their median 0.3%. The worst nodes are the partitions' supplies: each partition draws about 41 mA,
+all of it through the M8 straps above it (1.6 um wide every 20 um) and the stacks from M8 down to
+its M5 straps. The bumps feed M9, and M9 only carries the current to the M8 straps crossing under
+each pad.
+
+Grids were built again on vt-top-1's routed database with a scratch copy of flow/pdn_top.tcl
+(the old straps and pins removed, `pdngen` run again), the bump sources made again for each by
+scripts/bump_sources.tcl, and sign-off's power and IR groups run on each in a scratch clone of
+870bf9f whose build links to the clean clone's partition and sign-off folders. Over routed wires
+the denser grids lost 105 to 126 stack vias where a wire was in the way (PDN-0195), so their
+figures are a little pessimistic.
+
+=====  ===================================================  ============  ============
+trial  M8 and M9                                            VSS           VDD
+=====  ===================================================  ============  ============
+base   both 1.6 um every 20 um                              4.20%         4.04%
+v4     M9 6 um every 20 um                                  3.85%         not run
+v5     M8 2 um every 8 um                                   2.00%         1.98%
+v10    as v5, M9 2 um, stacks limited to four cut rows      1.74%         2.52%
+v12    M8 2 um every 8 um, M9 2 um every 10 um              0.97%         1.73%
+v13    M8 2 um every 6 um, M9 2 um every 10 um              1.34%         1.27%
+=====  ===================================================  ============  ============
+
+Two first tries failed to test anything and are left out of the table: a grid built without
+removing the old M9 pins kept them at 1.6 um (its figures matched the base exactly), and in v4
+the VDD sources missed the wider straps. M9 at 6 um also breaks the deck's 2 um maximum width
+(M9.W.5), and M8 refuses more than 2 um (PDN-0107). Limiting the stacks to four cut rows, which
+would have held back fewer M6 tracks, raised the drop by half a point, since each partition's
+current enters near its supply node and only the stacks nearby carry it.
+
+The flow's grid is now v12's (commit 50a557d). Its stacks hold back half of the M6 tracks over
+the partitions (a sixth before). It has not yet been through a routed top, and the top's IR row
+in signoff/pending keeps vt-top-1's figure until it has.

@@ -1,0 +1,53 @@
+include = "signoff/uster_part.limits.toml"
+design = "designs/uster_part.json"
+
+# Stepping B is proved equal to the base revision's final netlist, which already holds the scan
+# chains, so equivalence compares them too.
+[files]
+synth = "build/uster_part/final/final.v"
+odb = "build/uster_part/stepping_b/stepping_b.odb"
+gds = "build/uster_part/stepping_b/stepping_b.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uster_part_b.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uster_part_b.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan chains are swapped in and stitched by location in the flow, and the base netlist holds them"
+
+# The ECO adds and resizes cells only: the base's cells keep their places, and its clock tree,
+# pins and outline stay as they are.
+[frozen]
+start = "build/uster_part/final/final.odb"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# The partition's own port budgets: every port is registered inside, and the top's register on
+# the far side is one hop away, so each side of the pin takes half the period.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the ECO may add, resize and move up to 3% of the base's 51,034 placed cells
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized + cells_moved + cells_removed"
+max = 1531

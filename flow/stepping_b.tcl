@@ -1,0 +1,435 @@
+source flow/common.tcl
+source flow/reports.tcl
+source flow/clock.tcl
+
+# Stepping B ECO on the base's routed database (the one its final stage reads): hold uncertainty
+# of 10 ps and a data transition limit of 100 ps (constraints/LEVEL_b.MODE.sdc). Each phase
+# (STEPB_PHASE) is a session of its own, since extraction drops the router's patches from the
+# session's database: the base is extracted in one session, and repaired and routed in others
+# that never extract.
+
+set dir [stage_dir stepping_b]
+set base [expr {[info exists ::env(STEPB_BASE)] && $::env(STEPB_BASE) ne "" ? $::env(STEPB_BASE) : $out}]
+set base_odb $base/$final_input/$final_input.odb
+set sdc constraints/${top}_b.func.sdc
+set phase $::env(STEPB_PHASE)
+
+# settings, with the level's own where it gives them
+foreach {name value} {stepb_slew_margin_pct 5 stepb_hold_margin_ps 2 stepb_change_pct 3.0 stepb_route_iterations 10
+                      stepb_resize_rounds 3 stepb_cell_margin 100 stepb_bin 2000} {
+  if {![info exists $name]} { set $name $value }
+}
+
+proc timing_line {label} {
+  global dir
+  set line [format "stepping_b: %s: setup %.1f ps, hold %.1f ps (fast) %.1f ps (slow), %d hold endpoints under 0 ps, %d slew violations, %d capacitance violations" \
+    $label [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow] \
+    [hold_endpoints_under 0] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  set file [open $dir/reports/stepping_b.rpt a]
+  puts $file $line
+  close $file
+}
+
+proc read_extracted {spef} {
+  global sdc
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  # the port delays' reference register picked again, on the extracted parasitics
+  read_constraints $sdc
+}
+
+proc routing_settings {} {
+  global max_layer clock_layers
+  set_routing_layers -signal M2-$max_layer -clock $clock_layers
+}
+
+if {$phase eq "extract"} {
+  file delete $dir/reports/stepping_b.rpt
+  load_kit
+  read_db $base_odb
+  set ::clock_tree_built 1
+  puts "stepping_b: [rename_nets_apart] nets renamed apart from instances of the same name"
+  set_layer_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $dir/base.spef
+  read_extracted $dir/base.spef
+  timing_line "base, extracted"
+  exit
+}
+
+# standard cells, taps and fill aside
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [string match CORE* [$master getType]] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# hold buffers by the name that the resizer's hold repair gives them, in the base and here
+proc hold_buffer_area {} {
+  set count 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr count
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return [list $count $area]
+}
+
+proc logic_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    if {![logic_cell $inst]} continue
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+if {$phase eq "repair"} {
+  load_kit
+  read_db $base_odb
+  set ::clock_tree_built 1
+  puts "stepping_b: [rename_nets_apart] nets renamed apart from instances of the same name"
+  read_constraints $sdc
+  apply_dont_use
+  set_layer_parasitics
+  routing_settings
+  foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+
+  # Nets made by the repairs get placement estimates; the others keep the base's extraction.
+  estimate_parasitics -placement
+  read_extracted $dir/base.spef
+  timing_line "base, extracted"
+
+  # the layout before: each net's pins, each cell's master, place and orientation
+  proc net_signature {net} {
+    set terms [lmap iterm [$net getITerms] {$iterm getName}]
+    lappend terms {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $terms]
+  }
+  set nets_before {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_signature $net]
+  }
+  set cells_before {}
+  set base_cells 0
+  foreach inst [[block] getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[logic_cell $inst]} { incr base_cells }
+  }
+  lassign [hold_buffer_area] base_hold_count base_hold_area
+
+  # The layout's cells are locked while the repairs run, or repair's own legalizing moves them.
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+
+  # The incremental route is opened ahead of the repairs: opened after them, on placement
+  # parasitics, legalizing a new buffer crashed the router in the route stage (addDirtyNet).
+  global_route -start_incremental
+
+  # Shift paths are repaired with the functional ones, as in the route stage.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+
+  # A resized cell of the layout that no longer fits where it stands, beside the layout's other
+  # cells as they are now, is put back and kept as it is, and repair buffers its net instead: the
+  # base's cells keep their places, as the frozen placement wants. Legalizing the resized cells
+  # with the placer instead moved some of them, and putting those back then overlapped the
+  # neighbours that had grown into their room.
+  set row_box [[lindex [[block] getRows] 0] getBBox]
+  set row_height [$row_box dy]
+  set row_origin [[[block] getCoreArea] yMin]
+  proc put_back_unfitting {} {
+    global cells_before row_height row_origin
+    set core [[block] getCoreArea]
+    set rows {}
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]} continue
+      set box [$inst getBBox]
+      set resized [expr {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]}]
+      set first [expr {int(floor(double([$box yMin] - $row_origin) / $row_height))}]
+      set last [expr {int(ceil(double([$box yMax] - $row_origin) / $row_height)) - 1}]
+      for {set row $first} {$row <= $last} {incr row} {
+        dict lappend rows $row [list [$box xMin] [$box xMax] $inst $resized]
+      }
+    }
+    set unfit {}
+    dict for {row cells} $rows {
+      set reach [$core xMin]
+      set holder {}
+      foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x0 x1 inst resized
+        if {$resized && $x1 > [$core xMax]} { dict set unfit $inst 1 }
+        if {$x0 < $reach} {
+          if {$resized} { dict set unfit $inst 1 }
+          if {[llength $holder] && [lindex $holder 1]} { dict set unfit [lindex $holder 0] 1 }
+        }
+        if {$x1 > $reach} {
+          set reach $x1
+          set holder [list $inst $resized]
+        }
+      }
+    }
+    foreach inst [dict keys $unfit] {
+      set name [$inst getName]
+      replace_cell $name [lindex [dict get $cells_before $name] 0]
+      set_dont_touch [sta::find_instance $name]
+    }
+    return [dict size $unfit]
+  }
+
+  set put_back 0
+  for {set round 0} {$round < $stepb_resize_rounds} {incr round} {
+    repair_design -slew_margin $stepb_slew_margin_pct
+    timing_line "data slew repaired, round $round"
+    set undone [put_back_unfitting]
+    incr put_back $undone
+    puts "stepping_b: round $round: $undone resized cells put back where they did not fit"
+    if {!$undone} break
+  }
+  if {[worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    timing_line "setup repaired"
+  }
+  repair_hold $stepb_hold_margin_ps stepping_b
+  timing_line "hold repaired"
+  set undone [put_back_unfitting]
+  incr put_back $undone
+
+  # The new cells are legalized around the locked layout, with a site free on each side: the
+  # router picks access points for cells that abut together.
+  set new {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} { lappend new [sta::find_instance [$inst getName]] }
+  }
+  if {[llength $new]} { set_placement_padding -instances $new -left 1 -right 1 }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental -congestion_report_file $dir/reports/congestion.rpt
+  check_legal
+
+  set_case_analysis 0 [get_ports scan_en]
+  unset_path_exceptions -from [get_ports scan_en]
+  timing_line "repaired and legalized, $undone resizes put back last, estimates for the new nets"
+
+  # the change, against the base
+  set added 0
+  set resized 0
+  set moved 0
+  set changed_cells {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed_cells $name 1
+      continue
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} { incr resized; dict set changed_cells $name 1 }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} { incr moved; dict set changed_cells $name 1 }
+  }
+  set removed 0
+  dict for {name before} $cells_before {
+    if {[[block] findInst $name] eq "NULL"} { incr removed }
+  }
+  lassign [hold_buffer_area] hold_count hold_area
+  set area [logic_area]
+  set budget [expr {int(floor($stepb_change_pct / 100.0 * $base_cells))}]
+  set figures [dict create base_cells $base_cells cells_added $added cells_resized $resized cells_moved $moved \
+    cells_removed $removed cells_changed [expr {$added + $resized + $moved + $removed}] change_budget $budget \
+    resizes_put_back $put_back base_hold_buffers $base_hold_count hold_buffers $hold_count \
+    hold_buffer_area_um2 [format %.2f $hold_area] logic_area_um2 [format %.2f $area] \
+    hold_buffer_pct [format %.2f [expr {100.0 * $hold_area / $area}]]]
+
+  # Nets whose pins changed or whose cells changed lose their wires, and so do nets with an M1 or
+  # M2 piece, or a via down to them, over a new or resized cell: kept, such wires cover the new
+  # cells' pins, and the router can reach them only through violations (the top's ECO trials).
+  set bins {}
+  dict for {name flag} $changed_cells {
+    set box [[[block] findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $stepb_cell_margin}]
+    set y0 [expr {[$box yMin] - $stepb_cell_margin}]
+    set x1 [expr {[$box xMax] + $stepb_cell_margin}]
+    set y1 [expr {[$box yMax] + $stepb_cell_margin}]
+    for {set bx [expr {$x0 / $stepb_bin}]} {$bx <= $x1 / $stepb_bin} {incr bx} {
+      for {set by [expr {$y0 / $stepb_bin}]} {$by <= $y1 / $stepb_bin} {incr by} {
+        dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  proc over_changed_cell {ax ay bx by} {
+    global bins stepb_bin
+    set x0 [expr {min($ax, $bx)}]; set x1 [expr {max($ax, $bx)}]
+    set y0 [expr {min($ay, $by)}]; set y1 [expr {max($ay, $by)}]
+    for {set i [expr {$x0 / $stepb_bin}]} {$i <= $x1 / $stepb_bin} {incr i} {
+      for {set j [expr {$y0 / $stepb_bin}]} {$j <= $y1 / $stepb_bin} {incr j} {
+        if {![dict exists $bins $i,$j]} continue
+        foreach box [dict get $bins $i,$j] {
+          lassign $box cx0 cy0 cx1 cy1
+          if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} { return 1 }
+        }
+      }
+    }
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  proc wire_over_changed_cell {wire} {
+    global decoder
+    set low {M1 M2}
+    $decoder begin $wire
+    set previous ""
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} { return 0 }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set previous ""
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[[[$decoder getTechVia] getBottomLayer] getName] in $low && [over_changed_cell {*}$point {*}$point]} { return 1 }
+        set previous $point
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_VIA} {
+        set previous [lrange [$decoder getPoint] 0 1]
+        if {[over_changed_cell {*}$previous {*}$previous]} { return 1 }
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[[$decoder getLayer] getName] in $low} {
+          set from [expr {$previous eq "" ? $point : $previous}]
+          if {[over_changed_cell {*}$from {*}$point]} { return 1 }
+        }
+        set previous $point
+        continue
+      }
+      # a patch lies at the last point
+      if {$op == $odb::dbWireDecoder_RECT && $previous ne ""} {
+        if {[[$decoder getLayer] getName] in $low && [over_changed_cell {*}$previous {*}$previous]} { return 1 }
+      }
+    }
+  }
+
+  set rerouted 0
+  set covering 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set dirty 1; break }
+      }
+    }
+    if {!$dirty && [$net getWire] ne "NULL" && [wire_over_changed_cell [$net getWire]]} {
+      set dirty 1
+      incr covering
+    }
+    if {!$dirty} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+  dict set figures nets_rerouted $rerouted
+  dict set figures nets_rerouted_for_cover $covering
+
+  set file [open $dir/reports/stepping_b.figures w]
+  dict for {key value} $figures { puts $file "$key $value" }
+  close $file
+  dict for {key value} $figures { puts "figure: $key $value" }
+  write_db $dir/repaired.odb
+
+  set changes [expr {$added + $resized + $moved + $removed}]
+  if {$changes > $budget} {
+    error "stepping_b: $changes cells added, resized, moved or removed, over the $budget allowed ($stepb_change_pct% of $base_cells)"
+  }
+  exit
+}
+
+# The detailed router takes the repaired database as it stands: the nets that kept their wires are
+# left alone unless a violation touches them, the others are routed from their new guides.
+if {$phase eq "route"} {
+  load_kit
+  read_db $dir/repaired.odb
+  routing_settings
+  detailed_route -output_drc $dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter $stepb_route_iterations
+  set violations [drt::detailed_route_num_drvs]
+  write_db $dir/routed.odb
+  set file [open $dir/reports/stepping_b.figures a]
+  puts $file "router_violations $violations"
+  close $file
+  puts "figure: router_violations $violations"
+  exit
+}
+
+if {$phase eq "finish"} {
+  load_kit
+  read_db $dir/routed.odb
+  set ::clock_tree_built 1
+  read_constraints $sdc
+
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  check_supplies
+  check_macros
+
+  # The database and the DEF are written ahead of extraction, which drops the router's patches.
+  write_db $dir/stepping_b.odb
+  write_def $dir/stepping_b.def
+  write_verilog -remove_cells $fill_cells $dir/stepping_b.v
+
+  # GDS as the final stage streams it
+  set lyt $dir/klayout.lyt
+  set lefs [concat [list $tech_lef] [kit_cell_lefs] $macro_lefs]
+  exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $kit/KLayout/asap7.lyt \
+    --output $lyt --reference-dir $dir --lef-files {*}$lefs >@ stdout 2>@ stderr
+  set gds_files {}
+  foreach {vt tag} $flavours { lappend gds_files $kit/gds/asap7sc7p5t_28_${tag}_220121a.gds }
+  lappend gds_files {*}$macro_gds
+  set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
+  exec klayout -zz -rd design_name=$top -rd in_def=$dir/stepping_b.def -rd in_files=[join $gds_files] \
+    -rd seal_file= -rd out_file=$dir/stepping_b.gds -rd tech_file=$lyt -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+  set_layer_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $dir/stepping_b.spef
+  read_extracted $dir/stepping_b.spef
+  timing_line "after the ECO, extracted"
+
+  lassign [hold_buffer_area] hold_count hold_area
+  set file [open $dir/reports/stepping_b.figures a]
+  puts $file "final_hold_buffers $hold_count"
+  puts $file "final_hold_buffer_pct [format %.2f [expr {100.0 * $hold_area / [logic_area]}]]"
+  close $file
+  report_stage stepping_b none
+  report_clock_tree stepping_b
+  exit
+}
+
+# the timing views, one corner a session, from the SDC without a clock driver
+if {$phase eq "views"} {
+  set corner $::env(CORNER)
+  load_kit $corner
+  read_db $dir/stepping_b.odb
+  read_spef $dir/stepping_b.spef
+  set ::clock_tree_built 1
+  set timing_view 1
+  read_constraints $sdc
+  write_timing_model -library_name ${top}_$corner -cell_name $top $dir/${top}_$corner.lib
+  if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $dir/$top.lef }
+  exit
+}
+
+error "stepping_b: no phase '$phase' (extract, repair, route, finish or views)"

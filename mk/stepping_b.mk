@@ -1,0 +1,68 @@
+# Stepping B: the ECO on each level's base routed database (flow/stepping_b.tcl), in
+# build/LEVEL/stepping_b. The base revision is frozen, so the stage reads it as built and never
+# builds it: STEPB_BASE_PART and STEPB_BASE_TOP name the folders that hold it.
+STEPB_BASE_PART ?= $(PART)
+STEPB_BASE_TOP ?= $(TOP)
+STEPB_PART := $(PART)/stepping_b
+STEPB_TOP := $(TOP)/stepping_b
+STEPB_SIGNOFF := $(SIGNOFF)/stepping_b
+HOLD_SHARE_LIMIT ?= 8.0
+
+.PHONY: stepping-b-part stepping-b-top signoff-b-part signoff-b-top hold-share-part hold-share-top hold-share-selftest
+
+stepping-b-part: $(STEPB_PART)/uster_part_slow.lib
+stepping-b-top: $(STEPB_TOP)/stepping_b.gds
+
+# stepb_phase LEVEL, PHASE, BASE
+define stepb_phase
+	$(call run,STEPB_PHASE=$(2) STEPB_BASE=$(3) $(OPENROAD) flow/stepping_b.tcl,$(1),stepping_b_$(2))
+endef
+
+# partition
+$(STEPB_PART)/inputs.hash: FORCE
+	$(call hash_inputs,$(STEPB_BASE_PART)/vt_eco/vt_eco.odb flow/stepping_b.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS) constraints/uster_part_b.*.sdc)
+$(STEPB_PART)/repaired.odb: $(STEPB_PART)/inputs.hash
+	$(call stepb_phase,uster_part,extract,$(STEPB_BASE_PART))
+	$(call stepb_phase,uster_part,repair,$(STEPB_BASE_PART))
+$(STEPB_PART)/routed.odb: $(STEPB_PART)/repaired.odb
+	$(call stepb_phase,uster_part,route,$(STEPB_BASE_PART))
+$(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/routed.odb
+	$(call stepb_phase,uster_part,finish,$(STEPB_BASE_PART))
+$(STEPB_PART)/uster_part_slow.lib: $(STEPB_PART)/stepping_b.gds
+	$(call run,CORNER=slow STEPB_PHASE=views $(OPENROAD) flow/stepping_b.tcl,uster_part,stepping_b_view_slow)
+	$(call run,CORNER=typical STEPB_PHASE=views $(OPENROAD) flow/stepping_b.tcl,uster_part,stepping_b_view_typical)
+	$(call run,CORNER=fast STEPB_PHASE=views $(OPENROAD) flow/stepping_b.tcl,uster_part,stepping_b_view_fast)
+
+# top, over the partition's Stepping B views and GDS
+$(STEPB_TOP)/inputs.hash: $(STEPB_PART)/uster_part_slow.lib FORCE
+	$(call hash_inputs,$(STEPB_BASE_TOP)/vt_eco/vt_eco.odb $(STEPB_PART)/stepping_b.gds $(STEPB_PART)/uster_part_*.lib $(STEPB_PART)/uster_part.lef \
+	  flow/stepping_b.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS) constraints/uster_top_b.*.sdc)
+$(STEPB_TOP)/repaired.odb: $(STEPB_TOP)/inputs.hash
+	$(call stepb_phase,uster_top,extract,$(STEPB_BASE_TOP))
+	$(call stepb_phase,uster_top,repair,$(STEPB_BASE_TOP))
+$(STEPB_TOP)/routed.odb: $(STEPB_TOP)/repaired.odb
+	$(call stepb_phase,uster_top,route,$(STEPB_BASE_TOP))
+$(STEPB_TOP)/stepping_b.gds: $(STEPB_TOP)/routed.odb
+	$(call stepb_phase,uster_top,finish,$(STEPB_BASE_TOP))
+
+# sign-off of Stepping B; SIGNOFF_B_ONLY narrows it to some groups while working
+SIGNOFF_B_ONLY ?=
+signoff-b-part: $(STEPB_PART)/uster_part_slow.lib
+	@mkdir -p $(STEPB_SIGNOFF)
+	signoff run signoff/uster_part_b.toml -j 4 $(if $(SIGNOFF_B_ONLY),--only $(SIGNOFF_B_ONLY)) --out $(STEPB_SIGNOFF)/uster_part
+signoff-b-top: $(STEPB_TOP)/stepping_b.gds
+	@mkdir -p $(STEPB_SIGNOFF)
+	signoff run signoff/uster_top_b.toml -j 4 $(if $(SIGNOFF_B_ONLY),--only $(SIGNOFF_B_ONLY)) --out $(STEPB_SIGNOFF)/uster_top
+
+# hold buffers' share of the standard-cell area, which sign-off does not measure
+hold-share-part:
+	python3 scripts/hold_share.py --netlist $(STEPB_PART)/stepping_b.v --limit $(HOLD_SHARE_LIMIT)
+hold-share-top:
+	python3 scripts/hold_share.py --netlist $(STEPB_TOP)/stepping_b.v --limit $(HOLD_SHARE_LIMIT)
+
+# a netlist whose hold buffers take 9.28% of its area, and one that is not there
+hold-share-selftest:
+	$(call must_fail,$(SELFTEST)/hold_share.log,^hold_share: FAIL 9\.28% of the standard-cell area,a netlist over the limit,\
+	  python3 scripts/hold_share.py --netlist tests/cases/hold_share/over_limit.v --limit $(HOLD_SHARE_LIMIT))
+	$(call must_fail,$(SELFTEST)/hold_share_missing.log,^hold_share: cannot run,a missing netlist,\
+	  python3 scripts/hold_share.py --netlist tests/cases/hold_share/no_such_netlist.v --limit $(HOLD_SHARE_LIMIT))

@@ -355,17 +355,58 @@ if {$phase eq "repair"} {
 }
 
 # The detailed router takes the repaired database as it stands: the nets that kept their wires are
-# left alone unless a violation touches them, the others are routed from their new guides.
+# left alone unless a violation touches them, the others are routed from their new guides. Its
+# first pass stops (DRT-1231) where a net that kept its wires ends on a pin with no access point
+# in the window; on the partition that was the D pin of a flop beside new buffers, a net no
+# repair had touched. The stop is caught, that pin's net joins the list whose wires are
+# destroyed, and the phase exits with status 3 so that make runs it again on the repaired database.
 if {$phase eq "route"} {
   load_kit
   read_db $dir/repaired.odb
   routing_settings
-  detailed_route -output_drc $dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-    -droute_end_iter $stepb_route_iterations
+  set access_file $dir/reports/access_nets
+  set access_nets {}
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    set access_nets [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
+  foreach name $access_nets {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} { error "stepping_b: no net $name, listed in $access_file" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "stepping_b: [llength $access_nets] more nets routed again for their pins' access"
+
+  set router_log $dir/reports/route_pass.log
+  utl::teeFileBegin $router_log
+  set failed [catch {
+    detailed_route -output_drc $dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $stepb_route_iterations
+  } message]
+  utl::teeFileEnd
+  if {$failed} {
+    set stream [open $router_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+    set stream [open $access_file a]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "stepping_b: the router names $pin, which is not in the database" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts $stream [$net getName]
+      puts "stepping_b: $pin has no access point; its net [$net getName] is routed again in the next try"
+    }
+    close $stream
+    exit 3
+  }
   set violations [drt::detailed_route_num_drvs]
   write_db $dir/routed.odb
   set file [open $dir/reports/stepping_b.figures a]
   puts $file "router_violations $violations"
+  puts $file "nets_rerouted_for_access [llength $access_nets]"
   close $file
   puts "figure: router_violations $violations"
   exit

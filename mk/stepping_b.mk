@@ -18,6 +18,20 @@ define stepb_phase
 	$(call run,STEPB_PHASE=$(2) STEPB_BASE=$(3) $(OPENROAD) flow/stepping_b.tcl,$(1),stepping_b_$(2))
 endef
 
+# The route phase exits with 3 when a pin without access stopped the router; it is run again, with
+# that pin's net routed again too, up to STEPB_ROUTE_TRIES times. stepb_route LEVEL, BASE
+STEPB_ROUTE_TRIES ?= 6
+define stepb_route
+	@rm -f $(@D)/reports/access_nets
+	@for try in $$(seq $(STEPB_ROUTE_TRIES)); do \
+	  echo "$(1): stepping_b_route, try $$try"; \
+	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=route STEPB_BASE=$(2) \
+	    $(OPENROAD) flow/stepping_b.tcl > $(dir $(@D))logs/stepping_b_route_$$try.log 2>&1; status=$$?; \
+	  test $$status -eq 3 || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -40 $(dir $(@D))logs/stepping_b_route_$$try.log; exit 1; fi
+endef
+
 # partition
 $(STEPB_PART)/inputs.hash: FORCE
 	$(call hash_inputs,$(STEPB_BASE_PART)/vt_eco/vt_eco.odb flow/stepping_b.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS) constraints/uster_part_b.*.sdc)
@@ -25,7 +39,7 @@ $(STEPB_PART)/repaired.odb: $(STEPB_PART)/inputs.hash
 	$(call stepb_phase,uster_part,extract,$(STEPB_BASE_PART))
 	$(call stepb_phase,uster_part,repair,$(STEPB_BASE_PART))
 $(STEPB_PART)/routed.odb: $(STEPB_PART)/repaired.odb
-	$(call stepb_phase,uster_part,route,$(STEPB_BASE_PART))
+	$(call stepb_route,uster_part,$(STEPB_BASE_PART))
 $(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/routed.odb
 	$(call stepb_phase,uster_part,finish,$(STEPB_BASE_PART))
 $(STEPB_PART)/uster_part_slow.lib: $(STEPB_PART)/stepping_b.gds
@@ -41,7 +55,7 @@ $(STEPB_TOP)/repaired.odb: $(STEPB_TOP)/inputs.hash
 	$(call stepb_phase,uster_top,extract,$(STEPB_BASE_TOP))
 	$(call stepb_phase,uster_top,repair,$(STEPB_BASE_TOP))
 $(STEPB_TOP)/routed.odb: $(STEPB_TOP)/repaired.odb
-	$(call stepb_phase,uster_top,route,$(STEPB_BASE_TOP))
+	$(call stepb_route,uster_top,$(STEPB_BASE_TOP))
 $(STEPB_TOP)/stepping_b.gds: $(STEPB_TOP)/routed.odb
 	$(call stepb_phase,uster_top,finish,$(STEPB_BASE_TOP))
 

@@ -1,11 +1,15 @@
 include = "signoff/uster_part.limits.toml"
 design = "designs/uster_part.json"
 
+# The logic checks can be run on the repaired database ahead of its route, with -D layout=repaired.
+[vars]
+layout = "stepping_b"
+
 # Stepping B is proved equal to the base revision's final netlist, which already holds the scan
 # chains, so equivalence compares them too.
 [files]
 synth = "build/uster_part/final/final.v"
-odb = "build/uster_part/stepping_b/stepping_b.odb"
+odb = "build/uster_part/stepping_b/$layout.odb"
 gds = "build/uster_part/stepping_b/stepping_b.gds"
 
 [[mode]]

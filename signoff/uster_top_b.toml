@@ -2,11 +2,15 @@ include = ["signoff/uster_top.limits.toml", "signoff/uster_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The logic checks can be run on the repaired database ahead of its route, with -D layout=repaired.
+[vars]
+layout = "stepping_b"
+
 # Stepping B is proved equal to the base revision's final netlist, which already holds the scan
 # chains, so equivalence compares them too.
 [files]
 synth = "build/uster_top/final/final.v"
-odb = "build/uster_top/stepping_b/stepping_b.odb"
+odb = "build/uster_top/stepping_b/$layout.odb"
 gds = "build/uster_top/stepping_b/stepping_b.gds"
 
 [[mode]]

@@ -35,7 +35,8 @@ Figures marked "not yet measured" have no run behind them yet.
      - top
    * - cells added, resized, moved, removed
      - 3% of the base's cells (1,531 and 1,526)
-     - 1,062: 1,026 added, 36 resized, none moved or removed (stepb-part-1, repair phase)
+     - 1,062: 1,026 added, 36 resized, none moved or removed (stepb-part-1, repair phase;
+       sign-off's frozen figures in signoff-b-part-1 agree)
      - not yet measured
    * - data pins over 100 ps
      - none
@@ -59,7 +60,12 @@ Figures marked "not yet measured" have no run behind them yet.
      - not yet measured
    * - equivalence with the base netlist
      - proved
+     - proved on the repaired database: 206 outputs, 7,939 registers, 1,168 macro inputs
+       (signoff-b-part-1); on the routed layout not yet measured
      - not yet measured
+   * - frozen logic, pins, outline, clock tree, placement
+     - no change
+     - no change on the repaired database (signoff-b-part-1)
      - not yet measured
    * - router violations after the ECO
      - none

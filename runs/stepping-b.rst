@@ -86,11 +86,33 @@ foreseen from the access points alone; a pin whose kept wire ends inside the rou
 while its access points lie outside it is the cause read in the top ECO record, and scan flops'
 pins are the ones seen at both levels.
 
+Sign-off of the repaired database
+---------------------------------
+
+Sign-off's logic checks do not need the routed wires, so they were run on the repaired database
+ahead of its route (signoff-b-part-1: ``signoff run signoff/uster_part_b.toml -D layout=repaired
+--only equiv,frozen,structure,goals``)::
+
+    PASS  structure    6 of 6 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  frozen       5 of 5 items passed, 85 s
+    ERROR goals        1 of 2 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; it has cells_added, cells_moved, cells_removed, cells_resized, nets_rerouted
+    figures: eco_cells_changed=1062
+
+Equivalence with the base's final netlist holds on all 206 outputs (the scan outputs among them),
+7,939 registers and 1,168 macro inputs; logic, pins, outline, clock tree and placement are
+unchanged, with 1,026 cells added and 36 resized as the stage counted. The goal on the outline
+errs only because that run left the placement check out, which gives the figure. The hold
+buffers' share, measured on the netlist that run wrote from the repaired database, is 3.52%
+(3,699 BUFx2, 269.66 of 7,666.89 um2).
+
 Not yet measured
 ----------------
 
-Sign-off on Stepping B, the extracted timing and slew after the route, equivalence with the base
-netlist and the frozen checks have not run, since no routed result exists yet. The base's routing
+Sign-off's timing, layout and deck checks, the extracted timing and slew after the route, and
+equivalence and the frozen checks on the routed layout have not run, since no routed result
+exists yet. The base's routing
 is not clean (434 router violations under the SRAM row, being fixed separately), so routing, drc
 and lvs results on Stepping B would carry the base's faults too, and are not the ECO's. The top's
 ECO has not been tried; its constraints and configuration are written.

@@ -418,6 +418,11 @@ if {$phase eq "finish"} {
   set ::clock_tree_built 1
   read_constraints $sdc
 
+  # The cells whose resizing was put back in the repair phase are dont_touch, which global_connect
+  # skips; their supply pins, dropped by the swaps, are joined again here.
+  foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+  }
   filler_placement $fill_cells
   check_placement -verbose
   global_connect

@@ -23,7 +23,9 @@ share of the area, which sign-off does not measure, is measured by ``make hold-s
 Figures
 -------
 
-Figures marked "not yet measured" have no run behind them yet.
+Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-1 (the
+ECO stage on the base of record), signoff-b-part-1 (sign-off's logic checks on its repaired
+database) and signoff-b-part-2 (sign-off on its finished layout).
 
 .. list-table::
    :header-rows: 1
@@ -35,39 +37,41 @@ Figures marked "not yet measured" have no run behind them yet.
      - top
    * - cells added, resized, moved, removed
      - 3% of the base's cells (1,531 and 1,526)
-     - 1,062: 1,026 added, 36 resized, none moved or removed (stepb-part-1, repair phase;
-       sign-off's frozen figures in signoff-b-part-1 agree)
+     - 1,062: 1,026 added, 36 resized, none moved or removed (signoff-b-part-2)
      - not yet measured
-   * - data pins over 100 ps
+   * - data pins over 100 ps at SS
      - none
-     - 2,648 on the base; 3 after repair on estimates for the new nets (stepb-part-1, repair
-       phase); extracted: not yet measured
+     - 2,648 on the base; 101 after the ECO (signoff-b-part-2), fails
      - not yet measured
    * - setup at SS
      - not negative
-     - +3.4 ps on the base; +0.7 ps after repair on estimates (stepb-part-1); extracted: not yet
-       measured
+     - +3.4 ps on the base; -19.9 ps on 40 endpoints after the ECO (signoff-b-part-2), fails
      - not yet measured
-   * - hold at FF with 10 ps uncertainty
+   * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
-     - +5.3 ps on the base; +3.2 ps after repair on estimates (stepb-part-1); extracted: not yet
-       measured
+     - +2.0 / +7.6 / +13.2 ps (signoff-b-part-2)
      - not yet measured
    * - hold buffers, share of standard-cell area
      - 8%
-     - 3.57% on the base (3,698 buffers); 3.52% with the ECO's one buffer, on the repaired
-       database (stepb-part-1)
+     - 3.52%, 3,699 buffers of which 3,698 are the base's (stepb-part-1, make hold-share-part)
      - not yet measured
    * - equivalence with the base netlist
      - proved
-     - proved on the repaired database: 206 outputs, 7,939 registers, 1,168 macro inputs
-       (signoff-b-part-1); on the routed layout not yet measured
+     - proved: 206 outputs, 7,939 registers, 1,168 macro inputs (signoff-b-part-2)
      - not yet measured
    * - frozen logic, pins, outline, clock tree, placement
      - no change
-     - no change on the repaired database (signoff-b-part-1)
+     - no change (signoff-b-part-2)
      - not yet measured
-   * - router violations after the ECO
+   * - router violations, opens, shorts
      - none
+     - 1,386, 6 SRAM clock nets open, 114 shorts (signoff-b-part-2), fails; the base has 433
+       violations and 26 shorts under the SRAM row
      - not yet measured
-     - not yet measured
+
+Open
+----
+
+The partition does not meet Stepping B yet: setup, data slew and the route fail, as the run
+record of Stepping B describes. The top's ECO has not run; its constraints and sign-off
+configuration are written.

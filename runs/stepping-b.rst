@@ -42,49 +42,82 @@ neighbours had grown into the room; the stage now checks each row for overlap it
 legalizing. Setup repair took the 20 endpoints that the new buffers had pushed under 0 ps back to
 +0.7 ps with 2 buffers and 3 flavour swaps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - base
-     - stepb-part-1, repaired
-   * - data pins over 100 ps at SS
-     - 2,648
-     - 3 (estimates for the new nets)
-   * - setup at SS
-     - +3.4 ps
-     - +0.7 ps
-   * - hold at FF, 10 ps uncertainty
-     - +5.3 ps
-     - +3.2 ps
-   * - cells added, resized, moved
-     - --
-     - 1,026, 36, 0 (1,062 of 1,531 allowed)
-   * - hold buffers, share of cell area
-     - 3,698, 3.57%
-     - 3,699, 3.52%
-   * - nets to route again
-     - --
-     - 6,787, of them 4,960 for M1 or M2 wires over a new or resized cell
+The repaired database holds 1,062 changes of the 1,531 allowed (1,026 cells added, 36 resized,
+none moved), and 6,787 nets to route again, 4,960 of them for M1 or M2 wires over a new or resized
+cell.
 
 The route
 ---------
 
 The detailed router takes the repaired database with the wires of the 6,787 nets destroyed and
-their guides from the incremental global route. Its first try stopped in the first pass::
+their guides from the incremental global route. It stopped three times on a pin without access,
+once in the first pass of a trial and in the first and third passes of the next two tries::
 
     Completing 60% with 25061 violations.
     [ERROR DRT-1231] Pin u_queue.read_word\[1\]\[83\]$_DFF_P_/D does not have access point
 
-and, before it, a trial on the same database at u_pfc_rx.deadline[1][166]/D. Neither net had been
-touched by a repair. The stage now catches the stop, adds the pin's net to the nets routed again
-and runs the phase again. The second try finished the first pass (39,807 violations, then 11,635
-after the second) and stopped in the third on u_queue.tail[3][0]/SE. Each try costs the passes
-before its stop: 15 to 28 minutes. Running pin access again on the repaired database changed none
-of the access points of the 144,297 pins on nets that kept their wires, so the stops cannot be
-foreseen from the access points alone; a pin whose kept wire ends inside the router's window
-while its access points lie outside it is the cause read in the top ECO record, and scan flops'
-pins are the ones seen at both levels.
+The other two pins were u_pfc_rx.deadline[1][166]/D and u_queue.tail[3][0]/SE, all on scan
+flops, and no repair had touched their nets. The stage now catches the stop, adds the pin's net
+to the nets routed again and runs the phase again; each stop cost the passes before it, 15 to 28
+minutes. Running pin access again on the repaired database changed none of the access points of
+the 144,297 pins on nets that kept their wires, so the stops cannot be foreseen from the access
+points alone. The cause read in the top ECO record fits: a kept wire that ends on a pin inside the
+router's window while the pin's access points lie outside it.
+
+The third try routed in 1 h 9 min at 4 threads (peak 9.0 GB), its ten passes leaving 39,806,
+11,731, 9,190, 5,036, 3,732, 3,234, 2,745, 2,392, 2,164, 1,696 and at last 1,308 violations::
+
+    figure: router_violations 1329
+
+1,131 of them lie between y = 60 and 70 um, the band under the SRAM row where the base's own 434
+are, and 198 elsewhere; 523 are EOL keep-out, 393 shorts, 147 metal spacing. The ECO's nets run
+through that band to the read multiplexer as the base's do, and its ten passes did not clear it.
+
+On the flow's extraction of the routed layout (finish phase)::
+
+    stepping_b: after the ECO, extracted: setup -19.9 ps, hold 2.0 ps (fast) 13.2 ps (slow), 0 hold endpoints under 0 ps, 108 slew violations, 0 capacitance violations
+
+The routed wires of the new buffers are longer than their placement estimates: setup misses by
+19.9 ps (TNS -379.9 ps) on 34-stage paths from u_admit.u_hot[20] into excess_add_update, and 108
+pins are still over 100 ps (worst 140.9 ps at place13328/A). A second round on these parasitics
+is needed; the threshold-voltage swaps of the base's own ECO stage change no wire and could take
+the setup miss, but were not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, extracted
+     - stepb-part-1, repaired (estimates)
+     - stepb-part-1, routed and extracted
+   * - data pins over 100 ps at SS
+     - 2,648
+     - 3
+     - 108
+   * - setup at SS
+     - +3.4 ps
+     - +0.7 ps
+     - -19.9 ps
+   * - hold at FF, 10 ps uncertainty
+     - +5.3 ps
+     - +3.2 ps
+     - +2.0 ps
+   * - cells added, resized, moved
+     - --
+     - 1,026, 36, 0
+     - 1,026, 36, 0
+   * - hold buffers, share of cell area
+     - 3,698, 3.57%
+     - 3,699, 3.52%
+     - 3,699, 3.52%
+   * - router violations
+     - 434 (base's route)
+     - --
+     - 1,329
+   * - clock skew at SS, worst clock slew
+     - 36.6 ps, 78.6 ps
+     - --
+     - 36.7 ps, 75.6 ps
 
 Sign-off of the repaired database
 ---------------------------------
@@ -107,12 +140,82 @@ errs only because that run left the placement check out, which gives the figure.
 buffers' share, measured on the netlist that run wrote from the repaired database, is 3.52%
 (3,699 BUFx2, 269.66 of 7,666.89 um2).
 
-Not yet measured
-----------------
+Sign-off of the routed layout
+-----------------------------
 
-Sign-off's timing, layout and deck checks, the extracted timing and slew after the route, and
-equivalence and the frozen checks on the routed layout have not run, since no routed result
-exists yet. The base's routing
-is not clean (434 router violations under the SRAM row, being fixed separately), so routing, drc
-and lvs results on Stepping B would carry the base's faults too, and are not the ECO's. The top's
-ECO has not been tried; its constraints and configuration are written.
+signoff-b-part-2 ran the logic, layout, deck and timing checks and the goals on the finished
+layout (``--only structure,equiv,frozen,crossings,placement,macros,grid,routing,drc,lvs,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals``, 4 jobs); 12 passed and 7
+failed::
+
+    FAIL  slack        35 of 36 items passed, 193 s
+            fail setup/func/SS: -0.019935 ns (at least 0), u_admit.u_hot[20]$_SDFF_PN0_/QN to u_admit.excess_add_update[3]$_DFF_P_/D; 40 of 16621 endpoints miss, by 0.3799 ns in all
+    FAIL  electrical   7 of 13 items passed, 192 s
+            fail slew/func/SS: 101 pins over; worst place13328/A 0.1409 ns (at most 0.1), wire18319/A 0.1228 ns (at most 0.1)
+    FAIL  routing      2 of 29 items passed, 536 s
+            fail opens: 6 of 52731 signal nets open: u_queue.g_sram[0].u_sram.u_write_gate.gated_clk (u_queue.g_sram[0].u_sram.u_write_gate.u_icg/GCLK on V1 at 29.781 65.385 um does not reach u_queue.g_sram[0].u_sram.u_macro/wclk), ...
+    FAIL  lvs          5 of 7 items passed, 156 s
+            fail shorts: 114 shorts: VDD to VSS to _06175_ to _06180_, _16291_ to net13622 to net13736, ...
+
+Equivalence with the base's final netlist, the frozen logic, pins, outline, clock tree and
+placement, structure, crossings, placement, macros, grid, corners, sdc, constrained, exceptions
+and the change goal (1,062 of 1,531) pass. Hold passes at every corner with the 10 ps uncertainty
+(+2.0 ps at FF, +7.6 ps at TT, +13.2 ps at SS). clocks fails as the base does, on the same 3
+register clock pins at TT (62.6 ps against 60). The rest fails:
+
+- setup -19.9 ps at SS on 40 endpoints and 101 data pins over 100 ps at SS, as the finish phase
+  read them;
+- routing: 1,386 router violations as sign-off reads them against the base's 433, and 6 SRAM
+  clock nets open (five write clocks and SRAM 2's read clock, their non-default double-width
+  rule). Only one of the 16 such nets had lost its wires in the repair phase; the router tore up
+  the others where violations touched them in the band under the SRAM row and left them
+  unfinished. parasitics fails on the same 6 nets;
+- lvs: 114 shorts against the base's 26, and the 6 opens; drc: 86 markers in 6 rules against
+  43, all in the same spots under the SRAM row but one near (18, 22) um.
+
+The base's routing is not clean (434 router violations, 26 shorts and 43 deck markers under the
+SRAM row, being fixed separately), so part of the routing, drc and lvs failures is the base's;
+the growth from 433 to 1,386 violations, the opens and the new shorts are the ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - base (signoff-part-6, Stepping B limits not applied)
+     - Stepping B (signoff-b-part-2)
+   * - setup at SS
+     - +3.4 ps
+     - -19.9 ps, 40 endpoints
+   * - hold at FF / TT / SS
+     - +10.3 / +16.2 / +20.1 ps (5 ps uncertainty)
+     - +2.0 / +7.6 / +13.2 ps (10 ps uncertainty)
+   * - data pins over the limit at SS
+     - 0 over 150 ps
+     - 101 over 100 ps
+   * - router violations, shorts, opens
+     - 433, 26, 0
+     - 1,386, 114, 6
+   * - deck markers
+     - 43
+     - 86
+   * - cells placed, changed
+     - 51,034
+     - 52,060, 1,062 changed
+
+Hold buffers take 3.52% of the standard-cell area (``make hold-share-part``: 3,699 BUFx2, 269.66
+of 7,666.89 um2, the same area as sign-off's cell_area_um2), under the 8% limit.
+
+What failed or went unchecked
+-----------------------------
+
+Stepping B is not met on the partition. What is needed next: a second round on the routed and
+extracted layout for the 40 setup endpoints and 101 slew pins (threshold-voltage swaps, which
+change no wire, may serve for setup), and a route that does not tear up the SRAM clock nets,
+perhaps by keeping the nets under the SRAM row out of the ECO, or by locking their wires. The
+finish and view phases ran by hand on the routed database (the stage's phases one by one, as
+make runs them), since the stage script changed between phases: the route phase's retry and the
+finish phase's supply fix (the 14 cells whose resizing was put back were dont_touch, which
+global_connect skips, and their 28 supply pins stayed unconnected on the first try of the
+finish phase). Sign-off's rtl, gatesim, power, ir, antenna and function checks were not run on
+Stepping B. The top's ECO was not tried, since the partition's did not succeed; its constraints
+and configuration are written and validate.

@@ -14,6 +14,15 @@ set base_odb $base/$final_input/$final_input.odb
 set sdc constraints/${top}_b.func.sdc
 set phase $::env(STEPB_PHASE)
 
+# The top reads the partition's Stepping B views and GDS in place of the base's.
+if {[info exists partition]} {
+  set partition_dir [file join [file dirname $partition_dir] stepping_b]
+  set macro_lefs [list $partition_dir/$partition.lef]
+  set macro_libs {}
+  foreach corner {slow typical fast} { lappend macro_libs $corner [list $partition_dir/${partition}_$corner.lib] }
+  set macro_gds [list $partition_dir/stepping_b.gds]
+}
+
 # settings, with the level's own where it gives them
 foreach {name value} {stepb_slew_margin_pct 5 stepb_hold_margin_ps 2 stepb_change_pct 3.0 stepb_route_iterations 10
                       stepb_resize_rounds 3 stepb_cell_margin 100 stepb_bin 2000} {

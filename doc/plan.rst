@@ -378,7 +378,7 @@ The partition pins set the whole tree, because each must lead the top's register
 clock tree path (about 240 ps at SS), so the port goes where its distance to the farthest
 partition pin is least. The pins lie 82.5 um from each partition's west edge on its south edge,
 at x = 97.6, 270.9 and 444.1 um and y = 15.1, 127.4 and 239.8 um. Along the channels the
-distance from a port at (x, 0) on the south edge is |x - pin x| + pin y for the pins of the first
+distance from a port at (x, 0) on the south edge is the sum of ``|x - pin x|`` and the pin's y for the pins of the first
 and third columns. The second column's pins need a detour to the channel that ends at
 x = 188 um, which adds 2 (x - 188) um where the port lies east of that channel and the pin is not
 in the south row (partition 7 is then 336 um away from x = 202 um). The largest distance is least at x = 215 um,
@@ -661,6 +661,36 @@ has 6,050.5 um2 of cells and 52.4 um2 of taps, so the core is 160.3 x 100.2 um a
 placement repair raises the cells to about 6,950 um2, 57.3% of the core. The top's floorplan takes
 the partition's size from its abstract, while the figures of the top below still rest on the
 estimate of 143 x 90 um.
+
+The first estimate of about 23,000 cells a partition and 14,000 at the top, which the
+specification's 198,000 placed cells for the pipe rests on, is short. Synthesis (the netlist of
+commit 7a86806) gives each unit the flip-flops that its state needs, and about 4.3 other cells
+for each flip-flop in the partition and 1.6 at the top, where most flip-flops are edge registers
+that only drive wires:
+
+==============================  ==========  ========================================================
+unit                            flip-flops  state
+==============================  ==========  ========================================================
+``part_admit``                  3,267       32 counters, guaranteed limits and bounds of 24 bits,
+                                            32 queue depths of 6 bits, 4 drop counters of 32
+                                            bits, and the A0 to A2 stages
+``part_ets``                    1,178       deficits, rounds and choices of 8 classes for 4
+                                            ports, shaper credits, and the D1 to S3 stages
+``part_pfc_rx``                 779         32 pause deadlines and 8 record deadlines of 16
+                                            bits, prescalers of 4 ports
+``part_queue``                  742         head and tail of 32 queues, 4 read registers of 64
+                                            bits, write data and addresses
+the other three units           303         ``part_headroom``, ``part_pfc_gen`` and ``part_regs``:
+                                            results of 4 ports, refresh timers, configuration
+port registers and glue         1,394       every partition pin registered
+partition                       7,663       40,483 cells synthesized, about 51,000 placed
+top                             6,614       17,105 cells synthesized (2,112 flip-flops in the
+                                            dequeue lanes' skid buffers), about 50,000 placed
+                                            with the tree and hold buffers
+==============================  ==========  ========================================================
+
+The pipe is therefore about 8 x 51,000 + 50,000 = 458,000 placed cells, 2.3 times the
+specification's estimate. Nothing of the function is left out or padded to reach either figure.
 
 The eight SRAMs form one row along the north edge, all in orientation R0 with their pins on the
 west side. Each has a 5 um escape channel, free of standard cells, on its pin side and a 1 um

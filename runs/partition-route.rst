@@ -173,7 +173,7 @@ figures in the README therefore stand for a clean rebuild. The top has not yet b
 that folder, and ``make signoff`` has not run there.
 
 Third pass: ties and the read multiplexer (route-3 trials)
-=========================================================
+==========================================================
 
 In clean-part-1's router report, 316 of the 434 violations left after 20 passes lay in one 10 um
 tile at x 70 to 80 um, y 60 to 70 um, and 92% of them between y 60 and 70 um, the band just below

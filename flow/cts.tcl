@@ -17,11 +17,11 @@ set shared {}
 foreach sram [macro_insts $sram_master] {
   foreach iterm [$sram getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set srams 0
+    set srams {}
     foreach other [[$iterm getNet] getITerms] {
-      if {[[[$other getInst] getMaster] isBlock]} { incr srams }
+      if {[[[$other getInst] getMaster] isBlock]} { lappend srams [$other getInst] }
     }
-    if {$srams > 1} { lappend shared $iterm }
+    if {[llength [lsort -unique $srams]] > 1} { lappend shared $iterm }
   }
 }
 foreach iterm $shared {

@@ -27,3 +27,20 @@ utilization                60.6%
 
 Global routing of this database was still looking for a solution without overflow (50 extra
 iterations) when the session's work was landed.
+
+Trial: the SRAM gates hung on the built tree
+--------------------------------------------
+
+The partition's insertion delay (266 ps at SS in clean-part-1) is the floor of the top's, and
+the register tree carried three delay buffers at its root (56 ps). A trial on route-3b's
+placement (tree stage only, 4 threads) took the 16 SRAM clock gates off the clock net while the
+tree was built and then hung each on the net of the built tree that would bring its SRAM pin
+30 ps ahead of the registers' mean, in two rounds::
+
+    cts: SRAM gates hung, round 0, registers' mean 224.4 ps, macro pins within 51.7 ps of 194.4 ps
+    cts: SRAM gates hung, round 1, registers' mean 244.2 ps, macro pins within 77.8 ps of 214.2 ps
+
+Without the gates the registers' tree alone had a mean of 224.4 ps, so the delay buffers were not
+there for the SRAMs only, and hanging the gates on it loaded the tree's nets by 20 ps without
+bringing the pins to their target. The insertion (259.6 ps max, 244.2 mean) was no shorter than
+route-3b's own tree (262.1, 250.9), and the change was not kept.

@@ -215,7 +215,34 @@ it likes, so all 512 read-data wires run along the band to the middle of the row
 horizontal layers (M2 and M4 only) are shared with the write data and addresses going the other
 way.
 
+Both trials were flawed by the tree stage, found afterwards: it gives each SRAM input that a net
+shares with another SRAM a buffer of its own below the channel's mouth, and it counted macro pins
+rather than macros, so each merged tie's eight mask pins of one SRAM counted as shared. Every mask
+pin got a ``BUFx4`` of its own (1,038 such buffers in route-3a, 526 in clean-part-1), so the ties
+were merged in name only and the mouths held more cells than before. The stage now counts
+macros.
+
 The RTL now registers neighbouring macros' words together: each pair of macros has one 64-bit
 register, loaded from the macro that was read, and the final select takes four registers. The
 words meet only their neighbour's before the register, so at most 128 read-data wires cross the
 middle of the band, and the read registers fall from 512 to 256.
+
+Route-3b ran the partition from synthesis with the paired read registers (and the flawed tie
+buffers above), 40,483 cells synthesized and a core of 159.57 x 99.90 um. Its route stage ended
+at setup -69.5 ps (the A2 loop of admission, synthesized in 37 stages against 35 before) and hold
++15.0 ps. Each pair register was checked to take only its two neighbours. The router's report
+after pass 5 still had 3,372 of its 3,819 violations between y 60 and 70 um, now spread along the
+band (982 in the tile at x 80 um, 438 at 110, 431 at 30) rather than gathered in the middle, and
+its nets were mostly the SRAM input buffers' (1,430 hits), the read data (1,275) and the write
+data (253). It was stopped after pass 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - passes 0 to 10
+     - violations
+   * - clean-part-1
+     - 35,342 14,141 13,385 4,147 2,859 2,260 1,988 1,716 1,431 1,344 1,047
+   * - route-3b
+     - 37,024 15,747 15,018 6,106 4,479 3,819 3,280 3,057 2,963 2,624 2,247
+

@@ -9,8 +9,22 @@ set_layer_parasitics
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 
+# A partial blockage holds the cells in the band below the SRAM row to part of their usual
+# density, since the channels' wires turn there. With 65% cells in that band the router still
+# had 1,153 of its 1,582 violations there after pass 5 (route-3c); held to 45%, 174 of 1,013
+# (route-3d).
+set srams [macro_insts $sram_master]
+if {[info exists sram_band_density] && [llength $srams]} {
+  set row_bottom [tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] yMin}]]
+  set core [[block] getCoreArea]
+  set band [odb::dbBlockage_create [block] [$core xMin] [expr {$row_bottom - [dbu $sram_band_height]}] [$core xMax] $row_bottom]
+  $band setMaxDensity [expr {100.0 * $sram_band_density}]
+}
+
 if {![info exists place_options]} { set place_options {} }
 global_placement -density $place_density -timing_driven {*}$place_options
+# the legalizer takes any blockage as a full one
+if {[info exists band]} { odb::dbBlockage_destroy $band }
 
 stitch_chains $scan_groups $scan_band
 repair_tie_fanout -separation 0.5 [join $tie_lo /]

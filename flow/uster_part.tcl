@@ -52,6 +52,8 @@ set scan_band 5.0
 # placement
 set clock_wire_layer M4
 set place_density 0.62
+set sram_band_height 8.0
+set sram_band_density 0.45
 # Routability-driven: the first detailed route found its worst tiles where placement had packed
 # cells to 87-92% of their area, along the south pins and under the SRAM row.
 set place_options {-routability_driven}
@@ -67,7 +69,8 @@ set max_clock_slew_ps 80
 set sram_clock_pins {rclk wclk}
 set sram_gate_master ICGx8DC_ASAP7_75t_SL
 set sram_pin_buffer BUFx4_ASAP7_75t_L
-set sram_mouth_gap 3.0
+# the shared SRAM inputs' buffers stand below the band's densest rows
+set sram_mouth_gap 6.0
 set sram_clock_rule {M3 0.036 M4 0.048 M5 0.048}
 set clock_layers M4-M5
 set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -246,3 +246,41 @@ data (253). It was stopped after pass 10:
    * - route-3b
      - 37,024 15,747 15,018 6,106 4,479 3,819 3,280 3,057 2,963 2,624 2,247
 
+
+Route-3c and route-3d, with the tie buffers mended
+--------------------------------------------------
+
+Both ran from route-3b's synthesis, floorplan and (for 3c) placement, with the tree stage
+counting macros, so that the shared inputs' buffers were 516 again and the merged ties kept one
+wire each up the channels. Route-3d also placed again with a partial blockage that holds the
+8 um band under the SRAM row to 45% cells during global placement (route-3b's placement had put
+65% there), and set the shared inputs' buffers 6 um below the row instead of 3. Both routed at 7
+threads side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-part-1
+     - route-3c
+     - route-3d
+   * - cells in the 5 um under the row, share of its area
+     - --
+     - 65%
+     - 34%
+   * - setup, hold after the route stage
+     - -26.2, +15.0 ps
+     - -68.7, +14.9 ps
+     - -68.7, +15.0 ps
+   * - router violations, passes 0 to 8
+     - 35,342 14,141 13,385 4,147 2,859 2,260 1,988 1,716 1,431
+     - 33,887 13,312 12,668 3,598 2,137 1,582 1,360 1,096 1,005
+     - 33,076 13,223 12,694 3,309 1,785 1,013 758 518 457
+   * - violations in the band y 60 to 70 um after pass 5
+     - 1,656 of 2,260
+     - 1,153 of 1,582
+     - 174 of 1,013
+
+Route-3d's violations after pass 5 lie mostly along the south pins (683 between y 0 and 20 um,
+the west end of the edge most). Route-3c was stopped after pass 8 to free its threads. The setup
+of both after the route stage is the A2 loop of admission, as in route-3b.

@@ -19,37 +19,48 @@ partitions; the middle row's lower channel carries the most M6. Top-route-2's is
 [runs/uster_top_final.png](runs/uster_top_final.png), the routed partition in
 [runs/uster_part_final.png](runs/uster_part_final.png).
 
-**Status: not signed off.** The layouts of record carry the threshold-voltage ECO
-(flow/vt_eco.tcl and flow/vt_apply.tcl, [runs/vt-eco.rst](runs/vt-eco.rst)), which swaps cells
-for their twins of another flavour on the routed database; the twins share their layout, so no
-wire moved and the pictures above stay those of the routing. Partition: vt-part-1, the routed
-partition of commit 75f3867 (rebuilt byte for byte from a clean checkout of f5ef35d, run
-clean-part-1) with the ECO and final stage of commit 504ceb3, sign-off run signoff-part-6. Top:
-vt-top-1, top-route-4 (`make signoff` at commit cd9ce28 in that clean clone, with the top's own
-clock trunk, the scan chains restitched in the order of the tree's leaves and the clock nets
-globally routed first; 24 router violations after 20 passes, 2 h 58 min at 10 threads) with the
-ECO of commit 504ceb3 over vt-part-1's views, sign-off run signoff-top-6. Both sign-off runs and
-the own checks ran in the clean clone. Not yet in a signed-off layout: commit 8d9557b (tap roots
-centred; in a trial hold at the route stage -9.8 ps instead of -20.0 ps) and the ECO's later
-changes (581094f, 53be4d8, 58cc0a2; trials vt8 and vt9 in the ECO record, vt9 signed off as
-signoff-top-7 but not taken, since it trades port skew for hold).
+**Status: not signed off.** The layouts of record are still those of commit 504ceb3: the
+partition vt-part-1 (signoff-part-6) and the top vt-top-1 (signoff-top-6), each the routed
+database with the threshold-voltage ECO ([runs/vt-eco.rst](runs/vt-eco.rst)); both were made
+stage by stage in a clean clone, not by one `make signoff`. This README's figures come from those
+runs unless a row names another. The locked limits were copied again (commit 870bf9f): each level
+now has its outline at RTL freeze as a goal on `die_area_um2`, and the top's limits no longer name
+the SRAMs, so the top's power and IR groups run.
+
+Changes since the layouts of record, each tried on its own but not yet in a signed-off layout:
+
+- The partition's band under the SRAM row, where the router's last violations lay: each pair
+  of neighbouring macros shares one read register (commit 7a86806, an RTL change after the
+  freeze whose reason is the router report), the write-mask ties are one for eight pins
+  (159e29f, with the tree stage's fault that undid it mended in aca83c8), and a partial blockage
+  holds that band to 45% cells (cdb5589). In route-3d the router had 457 violations after pass
+  8, against 1,431 at that pass in clean-part-1 (434 after its 20 passes); the run had not
+  finished when this was written ([runs/partition-route.rst](runs/partition-route.rst)).
+- The top's clock port on the south edge (5e26daf): at the tree stage the taps' target fell from
+  563.4 to 485.5 ps at SS and the hold buffers from 8,671 to 8,228 (trials T0 and U,
+  [runs/top-clock-trials.rst](runs/top-clock-trials.rst)). The changed plan was reviewed again
+  ([doc/design_review.rst](doc/design_review.rst), K1 to K7).
+- The top's power grid (50a557d): M8 and M9 at 2 um, every 8 and 10 um. The top's power now
+  passes (263.1 mW, top-power-1), but IR on vt-top-1 reads 4.20% against the top's 2%; grids built
+  again on that layout read 1.73% with these straps ([runs/top-ir.rst](runs/top-ir.rst)).
+- The route stage sizes up the drivers of data nets over 100 ps on the global route's parasitics
+  (a423cc2): on trial U's top, 1,681 pins over 100 ps and 148 over 150 ps fell to 620 and 81.
+
+At the current commit `make signoff` rebuilds both levels from synthesis. It has never run whole
+in one call.
 
 - Partition (signoff-part-6): 21 groups pass, and slack passes on all its items (setup +3.4 ps at
-  SS, was -40.3 ps; hold +10.3 ps at FF); the group failed only on its pending row, since
-  removed. Open: routing (434 router violations), drc, lvs (26 shorts) and clocks (62.5 ps at TT
-  on 3 pins), all as before the ECO.
+  SS, was -40.3 ps; hold +10.3 ps at FF). Open: routing (434 router violations), drc, lvs (26
+  shorts) and clocks (62.5 ps at TT on 3 pins).
 - Top (signoff-top-6 on vt-top-1): 19 groups pass, among them equiv, rtl, bench, gatesim,
   crossings, mutants, coverage, corners, grid, macros, sdc and goals (850.3 M descriptors/s each
   way). Setup is met at every corner (+1.7 ps; -57.9 ps before the ECO). Open: slack (hold -24.6
-  ps at FF on 220 endpoints, 1.246 ns in all; -39.6 ps on 548 before), clocks (port skew 80.4 ps
-  at SS on 16 of 2,811 port registers against 58.8; clock slew 88.5 ps at TT on 20 pins against
-  60), electrical (215 data pins over 150 ps at SS; 337 before), routing (24 rule hits, 4 shorts),
-  lvs (3 shorts), drc (8 deck rules beyond a stock block's, most M6 wider than 640 nm in the busy
-  channel), levels (the partition is open), and power and IR, which stop on a locked limit that
-  names the SRAMs, which at the top lie inside the partitions. Both runs wrote their figures to
-  runs/signoff.csv with `--record`. Earlier top layouts: top-route-4 without the ECO
-  (signoff-top-4, 19 groups) and top-route-2 (signoff-top-1, 18 groups, hold -65.0 ps on 1,115
-  endpoints).
+  ps at FF on 220 endpoints, 1.246 ns in all), clocks (port skew 80.4 ps at SS on 16 of 2,811 port
+  registers against 58.8; clock slew 88.5 ps at TT on 20 pins against 60), electrical (215 data
+  pins over 150 ps at SS), routing (24 rule hits, 4 shorts), lvs (3 shorts), drc (8 deck rules
+  beyond a stock block's, most M6 wider than 640 nm in the busy channel), levels (the partition
+  is open), and IR (4.20%, top-power-1). Both runs wrote their figures to runs/signoff.csv with
+  `--record`.
 
 Every miss is listed in [signoff/pending](signoff/pending). Own checks on vt-part-1 and vt-top-1
 (own-checks-part-3, own-checks-top-3, flat-timing-3): scan shift passes at both levels (4 and 36
@@ -58,8 +69,8 @@ partition and fail on the top (46 clock pins over 80 ps at SS, worst 161.6 ps; c
 and insertion 707.4 ps at SS); the top's floorplan check passes (channels 11.88 and 11.07 um,
 nothing in the notch); the IR sum and flat timing fail (flat setup met, flat hold -24.6 ps at FF
 and -0.5 ps at SS, up to 18.8 ps worse than either level alone). Coverage passed on the same RTL
-in signoff-top-6 and signoff-part-6. RTL freeze is declared at commit 1a9c283 (see the plan's
-status section).
+in signoff-top-6 and signoff-part-6. RTL freeze is declared at commit 1a9c283, with one change
+since (see the plan's status section); CI ran the bench, mutants and coverage again on it.
 
 ## Targets and results
 
@@ -80,18 +91,18 @@ project's own checks on that layout (own-checks-top-3).
 | partition outline | 1.6:1 at 52% starting utilization | 160.1 x 100.2 um, 1.598, 51.9% (57.3% placed) | place-4 |
 | routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5: 434 router violations (26 shorts, 43 DRC markers in 6 rules), mostly under the SRAM row; top routed on M2-M7: 24 router violations, 4 shorts, most in the channel between partitions 1 and 4 | route-2, signoff-part-1, top-route-4, signoff-top-4 |
 | channels | at most 12 um | 11.88 um between columns, 11.07 um between rows in the routed top (the floorplan rounds the partitions' pitch down); 12.31 and 13.23 um in top-route-2 | own-checks-top-2, own-checks-top-1 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29% VDD, 0.25% VSS (fed over its M5 pins); top: sign-off stops on the locked SRAM power limit before IR, so no figure and no sum | signoff-part-1, signoff-top-1 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29% VDD, 0.25% VSS (fed over its M5 pins); top 4.20% VSS and 4.04% VDD on vt-top-1, and 1.73% with the grid of 50a557d built again on that layout; no sum under 3% yet | signoff-part-1, top-power-1, IR trial v12 |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
-| size | about 23,000 cells per partition, 14,000 at the top | 40,300 per partition, 17,105 at the top (synthesis) | place-4, release-depths |
+| size | about 23,000 cells per partition, 14,000 at the top (the specification's estimate); the plan derives 40,500 and 17,100 from the flip-flops each unit needs | 40,483 per partition (40,300 before 7a86806), 17,105 at the top (synthesis); about 51,000 and 50,000 placed | route-3b, release-depths, vt-top-1 |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-1, mutants-3 |
 | coverage | 90% of lines and branches at each level | partition 100% and 100%, top 100% and 98.0% | signoff-part-1, coverage-1 |
-| clock skew, insertion | 60 ps, 350 ps within a level (plan) | partition 36.6 ps, 271.7 ps at SS; top clk 140.0 ps, 707.4 ps at SS (mgmt_clk 42.4 ps, 247.9 ps); port registers 80.4 ps from their mean at SS on 16 of 2,811 | own-checks-part-3, own-checks-top-3, signoff-top-6 |
-| Stepping B | hold 10 ps, data transition 100 ps | not started; the threshold-voltage ECO adds no cell and so cannot reach it, and the ECO stage that adds cells does not yet route (trials on top-route-4) | vt-top-1, eco trials |
+| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 36.6 ps, 271.7 ps at SS; top clk 140.0 ps, 707.4 ps at SS (mgmt_clk 42.4 ps, 247.9 ps); port registers 80.4 ps from their mean at SS on 16 of 2,811 | own-checks-part-3, own-checks-top-3, signoff-top-6 |
+| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (on vt-part-1): 1,062 of 1,531 cells changed, hold +2.0 ps at FF, hold buffers 3.52%, equivalence and the frozen checks pass; setup -19.9 ps on 40 endpoints, 101 data pins over 100 ps, 1,386 router violations and 6 SRAM clock nets open after the route; top not run ([doc/eco_record.rst](doc/eco_record.rst)) | stepb-part-1, signoff-b-part-2 |
 
 ## Closed and open
 
-Closed: the specification and interface document, the review table, the full RTL of both
-levels (frozen at commit 1a9c283), the reference model and the self-checking top-level
+Closed: the specification and interface document, the review tables (the plan's and the clock
+port's move), the full RTL of both levels (frozen at commit 1a9c283, one change since), the reference model and the self-checking top-level
 testbench (twelve runs, all passing, including the sustained-rate run) with mutants above the
 bar at both levels, constraints for both modes at both levels, scan stitched by location at both
 levels, the floorplan check, both levels' layouts to GDS from `make signoff` (the partition's
@@ -104,11 +115,16 @@ every clock pin and the targets (SLVT share, skew, insertion, floorplan), and on
 floorplan check (channels, margins, notch, pins, scan).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- the partition is 1.75 times and the top 1.2 times the planned cell count;
-- the partition's routing, DRC and LVS (434 router violations, 26 shorts, 43 DRC markers, mostly
-  at the SRAM read multiplexer) and clock slew at TT (62.5 ps on 3 pins against 60);
+- the partition is 1.75 times and the top 1.2 times the specification's estimated cell count
+  (the plan now derives the size from the flip-flops);
+- the partition's routing, DRC and LVS (434 router violations, 26 shorts, 43 DRC markers) and
+  clock slew at TT (62.5 ps on 3 pins against 60). The violations lay in the 10 um band under the
+  SRAM row, where every channel's wires turn; route-3d's changes took most of them out of it, and
+  its setup after the route stage (-68.7 ps on the A2 loop, whose synthesis varies from 35 to 39
+  stages) is not yet closed;
 - the top's clock tree: clk skew 140.0 ps and insertion 707.4 ps at SS against the plan's 60 and
-  350 (insertion set by partition 0's pin), port skew 80.4 ps on 16 of 2,811 port registers, 46
+  about 500 (insertion set by the farthest partition pin; the port's move to the south edge is
+  not yet in a routed top), port skew 80.4 ps on 16 of 2,811 port registers, 46
   clock pins over 80 ps at SS (worst 161.6 ps, a far leaf's long net); with it the top's hold
   (-24.6 ps at FF on 220 endpoints after the ECO) and 215 data pins over 150 ps
   ([runs/top-clock-trials.rst](runs/top-clock-trials.rst), [runs/top-route.rst](runs/top-route.rst),
@@ -118,8 +134,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the busiest stretch of channel, between partitions 1 and 4 (x 260 to 340 um, y 116 to 127 um),
   which holds most of the global router's overflow and most of top-route-4's 24 router
   violations (4 shorts) and DRC markers;
-- the top's power, IR and so the IR sum of the two levels: sign-off stops on the locked SRAM
-  power figure, since the SRAMs are not macros of the top's layout;
+- the top's IR drop (4.20% on vt-top-1 against 2%) and so the IR sum of the two levels; the new
+  grid has not yet been through a routed top;
 - flat timing across the hierarchy fails with both levels (flat setup met, hold -24.6 ps at FF
   and -0.5 ps at SS), and reads hold up to 18.8 ps worse than either level alone
   (flat-timing-3);
@@ -146,7 +162,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   ECO stages, the final stages after them and both sign-off runs of record were likewise run one
   by one in that clone at 504ceb3 (the top's ECO at 504ceb3 less its last change, which only
   stopped the stage writing its own extracted database). At the current commit `make signoff`
-  would rebuild the partition from its ECO stage and the top from its tree stage (8d9557b).
+  rebuilds both levels from synthesis, which has never fitted in one session (about 9 hours,
+  most of it in the two detailed routes).
 
 ## Building and testing
 
@@ -159,7 +176,7 @@ the partition (failing on an unconstrained endpoint, an SDC name that matches no
 macro or an unconnected supply), synthesizes the top, holds the placed partition to its floorplan
 and scan targets (`scripts/check_floorplan.tcl`), measures line and branch coverage of both
 levels (`scripts/coverage.py`, failing under 90%), runs each own check on a bad input (coverage,
-scan shift, four-state reset), and runs `signoff run --early` on the placed partition and the
+scan shift, four-state reset, hold-buffer share), and runs `signoff run --early` on the placed partition and the
 top's netlist. `make help` lists the flow's stages; each stage keeps its database under
 `build/LEVEL/STAGE/` and runs again only when the content of its inputs changes.
 
@@ -172,7 +189,12 @@ sign-off runs beside the top's layout stages. Sign-off exits 0 when every miss i
 list (SIGNOFF OPEN), so its step counts as passed only on SIGNOFF PASS. It has not yet run whole
 in one call from a clean checkout (see the open items above). `make eco-top` runs the top's ECO
 trial on its routed database (`ECO_REPAIRS` names the repairs, `ECO_RESUME=1` starts again from
-its repaired database); it is not in the chain to the final stage.
+its repaired database); it is not in the chain to the final stage. `make stepping-b-part` and
+`make stepping-b-top` run the Stepping B ECO on each level's routed base database
+(flow/stepping_b.tcl, [runs/stepping-b.rst](runs/stepping-b.rst)), `make signoff-b-part` and
+`make signoff-b-top` sign it off with signoff/uster_part_b.toml and uster_top_b.toml, and
+`make hold-share-part` and `make hold-share-top` measure the hold buffers' share of the cell area
+(`scripts/hold_share.py`, failing over 8%). They are not yet part of `make signoff`.
 
 Tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator, GNU make, Python 3, and OpenROAD Flow Scripts' ASAP7 platform at `$FLOW_HOME`

@@ -68,9 +68,10 @@ chains), the four-state reset check passes at both; clock slew and the targets p
 partition and fail on the top (46 clock pins over 80 ps at SS, worst 161.6 ps; clk skew 140.0 ps
 and insertion 707.4 ps at SS); the top's floorplan check passes (channels 11.88 and 11.07 um,
 nothing in the notch); the IR sum and flat timing fail (flat setup met, flat hold -24.6 ps at FF
-and -0.5 ps at SS, up to 18.8 ps worse than either level alone). Coverage passed on the same RTL
-in signoff-top-6 and signoff-part-6. RTL freeze is declared at commit 1a9c283, with one change
-since (see the plan's status section); CI ran the bench, mutants and coverage again on it.
+and -0.5 ps at SS, up to 18.8 ps worse than either level alone). Coverage passed in
+signoff-top-6 and signoff-part-6 on the RTL before 7a86806. RTL freeze is declared at commit
+1a9c283, with one change since (see the plan's status section), on which CI's bench, mutants and
+coverage steps pass.
 
 ## Targets and results
 

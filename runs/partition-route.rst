@@ -281,6 +281,16 @@ threads side by side.
      - 1,153 of 1,582
      - 174 of 1,013
 
-Route-3d's violations after pass 5 lie mostly along the south pins (683 between y 0 and 20 um,
-the west end of the edge most). Route-3c was stopped after pass 8 to free its threads. The setup
-of both after the route stage is the A2 loop of admission, as in route-3b.
+Route-3d's violations after pass 5 lay mostly along the south pins (683 between y 0 and 20 um,
+the west end of the edge most). The router went on to 417, 226, 161, 126, 83, 54, 47, 23, 20, 19,
+19, 19 and finished its 20 passes with 19 violations, in 50 min 37 s at 7 threads (11.6 GB at
+most), against clean-part-1's 434 in 2 h 18 min at 12. Of the 19, 12 lie at SRAM 0's south-west
+corner (x 31 to 32 um, y 66.7 to 72 um: shorts and spacing of its lowest read-data and write-data
+pins, on M2 to M4), 6 are "Rect Only" hits on the double-width write-clock wires of SRAMs 1 and
+2 at their mouths, and one is an M3 spacing to VDD at (38.9, 4.0) um by the south pins::
+
+    Short M2 31.8910 66.7620 net:u_queue.g_sram\[0\].u_sram.read_data\[0\] ...
+    Rect Only M4 40.7160 66.4680 net:u_queue.g_sram\[1\].u_sram.u_write_gate.gated_clk
+
+Route-3c was stopped after pass 8 to free its threads. The setup of both after the route stage is
+the A2 loop of admission, as in route-3b.

@@ -33,9 +33,10 @@ Changes since the layouts of record, each tried on its own but not yet in a sign
   of neighbouring macros shares one read register (commit 7a86806, an RTL change after the
   freeze whose reason is the router report), the write-mask ties are one for eight pins
   (159e29f, with the tree stage's fault that undid it mended in aca83c8), and a partial blockage
-  holds that band to 45% cells (cdb5589). In route-3d the router had 457 violations after pass
-  8, against 1,431 at that pass in clean-part-1 (434 after its 20 passes); the run had not
-  finished when this was written ([runs/partition-route.rst](runs/partition-route.rst)).
+  holds that band to 45% cells (cdb5589). In route-3d the router finished its 20 passes with 19
+  violations in 51 minutes, against clean-part-1's 434 in 2 h 18 min; 12 of them lie at SRAM 0's
+  south-west corner and 6 on two SRAM write-clock wires
+  ([runs/partition-route.rst](runs/partition-route.rst)).
 - The top's clock port on the south edge (5e26daf): at the tree stage the taps' target fell from
   563.4 to 485.5 ps at SS and the hold buffers from 8,671 to 8,228 (trials T0 and U,
   [runs/top-clock-trials.rst](runs/top-clock-trials.rst)). The changed plan was reviewed again

@@ -17,7 +17,8 @@ The routed top (run top-route-4, picture by flow/image.tcl in the final stage): 
 partitions in an L around the empty notch, M6 (blue) along the channels and M7 (pink) across the
 partitions; the middle row's lower channel carries the most M6. Top-route-2's is in
 [runs/uster_top_final.png](runs/uster_top_final.png), the routed partition in
-[runs/uster_part_final.png](runs/uster_part_final.png).
+[runs/uster_part_final.png](runs/uster_part_final.png), and trial route-3d's routed partition
+(19 router violations) in [runs/uster_part_route3d.png](runs/uster_part_route3d.png).
 
 **Status: not signed off.** The layouts of record are still those of commit 504ceb3: the
 partition vt-part-1 (signoff-part-6) and the top vt-top-1 (signoff-top-6), each the routed

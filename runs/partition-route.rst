@@ -294,3 +294,34 @@ pins, on M2 to M4), 6 are "Rect Only" hits on the double-width write-clock wires
 
 Route-3c was stopped after pass 8 to free its threads. The setup of both after the route stage is
 the A2 loop of admission, as in route-3b.
+
+Route-3d's routed database went through the final stage without the threshold-voltage ECO (a
+scratch copy of the settings read the route stage's database) and sign-off's routing, drc, lvs
+and slack groups (run signoff-part-7, a scratch clone of b971c52 whose build links to the trial's
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - signoff-part-6 (vt-part-1)
+     - signoff-part-7 (route-3d, no ECO)
+   * - routing
+     - 434 router violations, shorts on M2 to M5
+     - 19 hits, 3 shorts (SRAM 0's read data at its south-west corner)
+   * - drc
+     - 43 markers in 6 rules
+     - 5 markers in 2 rules (M4.AUX.3 and M4.W.3) at (40.7, 66.5) um, SRAM 1's write-clock
+       wire, and at (80.4 to 80.8, 66.8) um
+   * - lvs
+     - 26 shorts
+     - 2 shorts (SRAM 0's read data)
+   * - slack
+     - passes (setup +3.4 ps after the ECO)
+     - setup -84.3 ps at SS on 1,824 of 16,101 endpoints (the A2 loop); hold passes
+
+The threshold-voltage ECO has not run on it. The remaining markers come from two things: the
+pins at SRAM 0's lowest left corner, which the channel's first wires leave no room to reach, and
+the double-width rule of the SRAM clock wires where they bend at the mouths (SRAM 1's write
+clock; the markers at x 80.4 um were not traced).
+

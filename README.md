@@ -36,7 +36,10 @@ Changes since the layouts of record, each tried on its own but not yet in a sign
   (159e29f, with the tree stage's fault that undid it mended in aca83c8), and a partial blockage
   holds that band to 45% cells (cdb5589). In route-3d the router finished its 20 passes with 19
   violations in 51 minutes, against clean-part-1's 434 in 2 h 18 min; 12 of them lie at SRAM 0's
-  south-west corner and 6 on two SRAM write-clock wires
+  south-west corner and 6 on two SRAM write-clock wires. Sign-off's routing, drc, lvs and slack
+  groups on it without the threshold-voltage ECO (signoff-part-7): 3 shorts, 5 DRC markers in 2
+  rules and 2 LVS shorts (26 and 43 in 6 rules on vt-part-1), but setup -84.3 ps at SS on the A2
+  loop of admission, whose synthesis varies from 35 to 39 stages
   ([runs/partition-route.rst](runs/partition-route.rst)).
 - The top's clock port on the south edge (5e26daf): at the tree stage the taps' target fell from
   563.4 to 485.5 ps at SS and the hold buffers from 8,671 to 8,228 (trials T0 and U,

@@ -656,9 +656,11 @@ core area at 52%                                                     12,870
 ===================================================================  ============
 
 At 1.6:1 this gives 143.5 x 89.7 um, rounded to about 143 x 90 um on the site (0.054 um) and row
-(0.27 um) grid. The floorplan script recomputes it from the netlist. The first scan-swapped netlist
-has 6,050.5 um2 of cells and 52.4 um2 of taps, so the core is 160.3 x 100.2 um at 52.0%, and
-placement repair raises the cells to about 6,950 um2, 57.3% of the core. The top's floorplan takes
+(0.27 um) grid. The netlist at RTL freeze had 6,050.5 um2 of cells and 52.4 um2 of taps, so the
+core was set to 160.272 x 100.170 um at 52.0%, and placement repair raises the cells to about
+6,950 um2, 57.3% of the core. That outline is now fixed in the settings: a later netlist changes
+the starting utilization (52.6% for the netlist mapped without ABC's AIG rewriting), not the
+outline. The top's floorplan takes
 the partition's size from its abstract, while the figures of the top below still rest on the
 estimate of 143 x 90 um.
 
@@ -696,7 +698,12 @@ The eight SRAMs form one row along the north edge, all in orientation R0 with th
 west side. Each has a 5 um escape channel, free of standard cells, on its pin side and a 1 um
 hard halo on the other sides. The channel gives 138 M3 tracks and 104 M5 tracks for the 210
 signal pins, and M5 can also pass over the macro, which blocks only M1 to M4. The row is
-8 x (5 + 8.36 + 1) = 115 um wide, centred, with about 14 um of logic at each end. The logic band
+8 x (5 + 8.36) = 107 um wide and starts at the west edge, so that SRAM 0's channel lies along
+the edge and every other channel lies between two SRAMs. No logic then stands beside the pin
+side of an SRAM. With the row centred, SRAM 0's channel bordered the west logic, where placement
+put some of its read registers beside the row, and 12 of the 19 violations that the router left
+on route-3d lay at that SRAM's lowest pins. The 53 um east of the row hold logic beside SRAM 7's
+pinless side. The logic band
 between the row and the south edge holds admission on the west and the scheduler on the east. It
 has about 8,900 um2 for 4,445 um2 of cells, about 50% local utilization. Rows, taps (at most
 30 um apart) and the halos are set by script from the macros found by query.

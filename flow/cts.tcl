@@ -62,7 +62,7 @@ puts "cts: $moved cells beside the SRAM row moved to the channels"
 # an ICGx1 gave 490 ps of slew, and the tree was padded to that latency everywhere. The wire up
 # the channel is drawn at double width, as its resistance alone took the pin to 90 ps.
 set srams [macro_insts $sram_master]
-if {[llength $srams]} { create_ndr -name sram_clock -width $sram_clock_rule -spacing $sram_clock_rule }
+if {[llength $srams]} { create_ndr -name sram_clock -width $sram_clock_width -spacing $sram_clock_spacing }
 foreach sram $srams {
   set box [$sram getBBox]
   foreach name $sram_clock_pins {

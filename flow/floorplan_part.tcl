@@ -23,13 +23,6 @@ set sram_area [expr {$sram_count * $sram_width * $sram_height}]
 set logic_area [stdcell_area]
 
 
-proc remove_taps {} {
-  global tap_master
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_master} { odb::dbInst_destroy $inst }
-  }
-}
-
 proc tap_area {} {
   global tap_master
   set area 0
@@ -42,13 +35,14 @@ proc tap_area {} {
   return $area
 }
 
-# SRAMs in one row along the north edge, each with its pin side (west) on an escape channel
+# SRAMs in one row along the north edge, each with its pin side (west) on an escape channel.
+# The row starts at the west edge, so that every channel lies between an SRAM and either the
+# edge or the pinless side of the SRAM before it, and no logic stands beside the first pins.
 proc place_srams {srams} {
   global sram_channel sram_width sram_height
   set core [[block] getCoreArea]
   set pitch [expr {$sram_channel + $sram_width}]
-  set row_width [expr {[llength $srams] * $pitch}]
-  set left [expr {[um [$core xMin]] + ([um [$core dx]] - $row_width) / 2.0}]
+  set left [um [$core xMin]]
   set y [snap_down [expr {[um [$core yMax]] - $sram_height}] 0.048]
   set index 0
   foreach inst $srams {
@@ -61,10 +55,8 @@ proc place_srams {srams} {
   }
 }
 
-proc make_floorplan {area} {
-  global aspect_ratio core_margin site kit srams sram_channel sram_halo tap_distance tap_master
-  set width [snap [expr {sqrt($area * $aspect_ratio)}] 0.054]
-  set height [snap [expr {$area / $width}] 0.27]
+proc make_floorplan {width height} {
+  global core_margin site kit srams sram_channel sram_halo tap_distance tap_master
   set die [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]]
   set core [list $core_margin $core_margin [expr {$width + $core_margin}] [expr {$height + $core_margin}]]
   initialize_floorplan -die_area $die -core_area $core -site $site
@@ -75,13 +67,7 @@ proc make_floorplan {area} {
     -halo_width_x $sram_channel -halo_width_y $sram_halo
 }
 
-# a first outline without taps measures them, the second includes them
-set core_area [expr {($logic_area + $sram_area) / $target_utilization}]
-make_floorplan $core_area
-set taps [tap_area]
-remove_taps
-set core_area [expr {($logic_area + $taps + $sram_area) / $target_utilization}]
-make_floorplan $core_area
+make_floorplan {*}$core_size
 set taps [tap_area]
 
 set core [[block] getCoreArea]

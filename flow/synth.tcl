@@ -36,14 +36,20 @@ foreach cell {*DFFHQx4* *DFFLQ* *DFFHQN*x2* *DFFHQN*x3* SDF* *DHL* *DLL* ICG*} {
 dfflibmap -liberty [lindex [kit_libs SS LVT] end] {*}$flop_args
 opt
 
-# logic mapped at the slow corner for the clock period, without the kit's adder cells
+# logic mapped at the slow corner, without the kit's adder cells
 setundef -zero
 set constr $out/abc.constr
 set file [open $constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
-set abc_args [list -D $period -constr $constr]
+# ABC's default delay script rewrites the AIG (scorr, dc2) before mapping, which turned the
+# Brent-Kung adders from techmap back into ripple chains: its critical path came to the whole
+# period in its own model, and the netlist missed setup by 161 ps at SS before any wire. The
+# mapping alone keeps the prefix structure for 3% more area. Its target leaves the clock's
+# uncertainty, setup and clock-to-output (130 ps) and about 15% for wires and fanout.
+set abc_script "+strash;&get -n;&dch -f;&nf {D};&put;buffer;upsize {D};dnsize {D};stime -p"
+set abc_args [list -D $abc_target_ps -script $abc_script -constr $constr]
 foreach lib [kit_libs SS $synth_vts] { if {![string match *SEQ* $lib]} { lappend abc_args -liberty $lib } }
 foreach cell $dont_use { lappend abc_args -dont_use $cell }
 abc {*}$abc_args

@@ -1,5 +1,6 @@
 set top uster_part
 set period 1176
+set abc_target_ps 900
 
 # synthesis
 set synth_vts {LVT}
@@ -13,6 +14,9 @@ set async_inputs {}
 set macro_lefs [list $sram_lef]
 set macro_libs [list slow [list $sram_lib] typical [list $sram_lib] fast [list $sram_lib]]
 set sram_count 8
+# The core is the outline of RTL freeze, 1.6:1 at 52% of the netlist then. Later netlists
+# change the utilization, not the outline.
+set core_size {160.272 100.170}
 set target_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 0.54
@@ -71,7 +75,10 @@ set sram_gate_master ICGx8DC_ASAP7_75t_SL
 set sram_pin_buffer BUFx4_ASAP7_75t_L
 # the shared SRAM inputs' buffers stand below the band's densest rows
 set sram_mouth_gap 6.0
-set sram_clock_rule {M3 0.036 M4 0.048 M5 0.048}
+# Double width up the channel on M3 and M5 only. The short M4 jogs keep the default width,
+# because a double-width M4 bend leaves a notch that the deck rejects (M4.W.3).
+set sram_clock_width {M3 0.036 M4 0.024 M5 0.048}
+set sram_clock_spacing {M3 0.036 M4 0.048 M5 0.048}
 set clock_layers M4-M5
 set cts_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL

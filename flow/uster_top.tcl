@@ -1,5 +1,6 @@
 set top uster_top
 set period 1176
+set abc_target_ps 900
 
 # synthesis: the partitions are hardened blocks
 set synth_vts {LVT}

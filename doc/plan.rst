@@ -800,12 +800,19 @@ M8 2 um every 8 um                                   2.00%
 M8 2 um every 8 um, stacks limited to four cut rows  2.52%
 M8 2 um every 8 um, M9 2 um every 10 um              1.73%
 M8 2 um every 6 um, M9 2 um every 10 um              1.34%
+M8 2 um every 8 um, six cut rows, M9 2 um every 10   2.26%
+M8 0.6 um every 2.4 um, M9 2 um every 10 um          1.24%
+M8 0.56 um every 2.0 um, M9 2 um every 10 um         1.17%
 ===================================================  ==========
 
-M8 and M9 are at their widest at 2 um, M8 every 8 um and M9 every 10 um. A stack from M5 to M8
-takes the M6 and M7 tracks under the M8 strap's width, so over the partitions these straps hold
-back half of the M6 tracks (a sixth before). Every 6 um would hold back two thirds for 0.4% less
-drop. The bumps stay at 40 um along a row for each rail, and each feeds every strap of its rail
+A stack from M5 to M8 takes the M8 strap's width as the height of its M6 and M7 pads, and the
+deck allows M6 at most 640 nm in that direction (M6.W.2, 843 markers on the routed top of
+top-route-4). With 2 um straps every pad breaks that rule, and a stack cut down to six rows of
+cuts, which keeps its pads at 454 nm, reads 2.26%. M8 is therefore drawn in narrow straps, 0.6 um
+every 2.4 um, whose stacks have pads 534 nm high. They carry as many cuts as the wide straps,
+spread over more crossings, and read 1.24%. None of their stacks was lost to a routed wire. M9
+is at its widest, 2 um every 10 um. Over the partitions the pads hold back the M6 tracks within
+0.534 um of each M8 strap, 44% of them, at every M5 strap. The bumps stay at 40 um along a row for each rail, and each feeds every strap of its rail
 under its 16 um pad.
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add.

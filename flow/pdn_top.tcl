@@ -8,8 +8,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $m8_pitch -offset $upper_offset
-add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing -pitch $m9_pitch -offset $upper_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $upper_spacing -pitch $m8_pitch -offset $upper_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $upper_spacing -pitch $m9_pitch -offset $upper_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 # the kit's default via arrays above M6 break the cut spacing rules

@@ -56,14 +56,17 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-# M8 and M9 at their widest (2 um), M8 every 8 um and M9 every 10 um. With both at 1.6 um every
-# 20 um, static IR read 4.2% at the top against its 2% (partition 4's supply, signoff-top-6's
-# layout): each partition draws its 41 mA through the M8 straps and stacks above it.
-set upper_width 2.0
+# M9 at its widest (2 um) every 10 um, M8 in narrow straps every 2.4 um. With both at 1.6 um
+# every 20 um, static IR read 4.2% at the top against its 2% (partition 4's supply, signoff-top-6's
+# layout): each partition draws its 41 mA through the M8 straps and stacks above it. The M5 to M8
+# stacks take the M8 strap's width as the height of their M6 pads, and the deck allows M6 640 nm
+# at most (M6.W.2), so M8 stays at 0.6 um.
+set m8_width 0.6
+set m8_pitch 2.4
+set m9_width 2.0
+set m9_pitch 10.0
 set upper_spacing 0.4
 set upper_offset 10.0
-set m8_pitch 8.0
-set m9_pitch 10.0
 
 # scan chains by clock port
 set scan_groups {clk {32 33 34} mgmt_clk {35}}

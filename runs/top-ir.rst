@@ -40,6 +40,28 @@ the VDD sources missed the wider straps. M9 at 6 um also breaks the deck's 2 um 
 would have held back fewer M6 tracks, raised the drop by half a point, since each partition's
 current enters near its supply node and only the stacks nearby carry it.
 
-The flow's grid is now v12's (commit 50a557d). Its stacks hold back half of the M6 tracks over
-the partitions (a sixth before). It has not yet been through a routed top, and the top's IR row
-in signoff/pending keeps vt-top-1's figure until it has.
+The flow's grid was then v12's (commit 50a557d). Its stacks hold back half of the M6 tracks over
+the partitions (a sixth before).
+
+M6 pads of the stacks
+---------------------
+
+The routed top of top-route-4 broke the deck's M6.W.2 (M6 at most 640 nm in the vertical
+direction) with 843 markers, each 54 nm by 1.574 um, every 5.4 um along x at y 119.9 to 123.5 um.
+They are the M6 pads of the M5 to M8 stacks: a stack takes the M8 strap's width (1.6 um then) as
+the height of its intermediate pads. On v12's grid every one of 22,347 M6 pads was over 640 nm
+(tallest 1.974 um), counted by a scratch script over the grid's via shapes. Three grids were built
+again the same way on vt-top-1's database, in a scratch clone of commit e0a97f4:
+
+=====  ===================================================  =========  ======  ======
+trial  M8 and M9 (M9 2 um every 10 um in all)               M6 pads    VSS     VDD
+=====  ===================================================  =========  ======  ======
+r6     M8 2 um every 8 um, stacks at six cut rows           0.454 um   1.43%   2.26%
+n6     M8 0.6 um every 2.4 um                               0.534 um   1.24%   1.21%
+n5     M8 0.56 um every 2.0 um                              0.534 um   1.06%   1.17%
+=====  ===================================================  =========  ======  ======
+
+Narrow straps carry as many cuts as the wide ones, spread over more crossings, and none of their
+stacks was lost to a routed wire (r6 lost 63, v12's build 105). The flow takes n6's grid, with
+less M8 metal than n5 for a drop within 0.2 points of it. It has not yet been through a routed
+top, and the top's IR row in signoff/pending keeps vt-top-1's figure until it has.

@@ -91,9 +91,10 @@ vt-eco-part: $(PART)/vt_eco/vt_eco.odb
 final-part: $(PART)/final/final.gds
 
 $(PART)/cts/inputs.hash: $(PART)/place/place.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+	$(call hash_inputs,$< flow/cts.tcl flow/cts_repair.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/cts/cts.odb: $(PART)/cts/inputs.hash
 	$(call run,$(OPENROAD) flow/cts.tcl,uster_part,cts)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,uster_part,cts_repair)
 
 $(PART)/route/inputs.hash: $(PART)/cts/cts.odb FORCE
 	$(call hash_inputs,$< flow/global_route.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
@@ -149,9 +150,10 @@ eco-top: $(TOP)/eco/eco.odb
 final-top: $(TOP)/final/final.gds
 
 $(TOP)/cts/inputs.hash: $(TOP)/place/place.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/clock.tcl flow/block_clock.tcl flow/tree_trunk.tcl flow/scan.tcl flow/scan_reorder.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$< flow/cts.tcl flow/cts_repair.tcl flow/clock.tcl flow/block_clock.tcl flow/tree_trunk.tcl flow/scan.tcl flow/scan_reorder.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.hash
 	$(call run,$(OPENROAD) flow/cts.tcl,uster_top,cts)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,uster_top,cts_repair)
 
 $(TOP)/route/inputs.hash: $(TOP)/cts/cts.odb FORCE
 	$(call hash_inputs,$< flow/global_route_top.tcl flow/global_route.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))

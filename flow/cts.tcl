@@ -96,17 +96,4 @@ if {[info exists clock_tree_script]} {
 report_stage cts_tree
 report_clock_tree cts_tree
 
-# Hold is repaired on the shift paths as well: scan_en is let free, and its own paths, which
-# are constant in both modes, are left out.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_design -slew_margin [expr {int(ceil(100.0 * (1 - double($repair_slew_ps) / $max_slew_ps)))}]
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_hold $hold_margin_ps cts
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_legal
-
-save_stage cts
-report_stage cts
-report_clock_tree cts
+save_stage cts_tree

@@ -826,7 +826,7 @@ top                     2%      bumps at 40 um pitch, modelled as pad-sized sour
 both                    3%      per rail, VDD and VSS
 ======================  ======  ==============================================================
 
-Both analyses assume 1.2 mW per SRAM. On the L the model places 83 VDD and 79 VSS bumps.
+Both analyses assume 1.2 mW per SRAM. On the L the model places 88 VDD and 83 VSS bumps.
 
 Power estimate
 --------------

@@ -21,10 +21,21 @@ if {[info exists sram_band_density] && [llength $srams]} {
   $band setMaxDensity [expr {100.0 * $sram_band_density}]
 }
 
+# The same along the edge with the pins, where hold repair later puts its buffers beside the pin
+# registers. Placed to the usual density there, that band held 158 hold buffers in 10 x 15 um
+# at the threshold and register-bus pins, and 177 of the router's 200 violations after pass 15
+# (make-part-1).
+if {[info exists pin_band_density]} {
+  set core [[block] getCoreArea]
+  set pin_band [odb::dbBlockage_create [block] [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [dbu $pin_band_height]}]]
+  $pin_band setMaxDensity [expr {100.0 * $pin_band_density}]
+}
+
 if {![info exists place_options]} { set place_options {} }
 global_placement -density $place_density -timing_driven {*}$place_options
 # the legalizer takes any blockage as a full one
 if {[info exists band]} { odb::dbBlockage_destroy $band }
+if {[info exists pin_band]} { odb::dbBlockage_destroy $pin_band }
 
 stitch_chains $scan_groups $scan_band
 repair_tie_fanout -separation 0.5 [join $tie_lo /]

@@ -58,6 +58,8 @@ set clock_wire_layer M4
 set place_density 0.62
 set sram_band_height 8.0
 set sram_band_density 0.45
+set pin_band_height 8.0
+set pin_band_density 0.5
 # Routability-driven: the first detailed route found its worst tiles where placement had packed
 # cells to 87-92% of their area, along the south pins and under the SRAM row.
 set place_options {-routability_driven}

@@ -325,3 +325,52 @@ pins at SRAM 0's lowest left corner, which the channel's first wires leave no ro
 the double-width rule of the SRAM clock wires where they bend at the mouths (SRAM 1's write
 clock; the markers at x 80.4 um were not traced).
 
+
+Make-part-1: the new netlist, the row at the west edge and single-width M4 clock jogs
+---------------------------------------------------------------------------------------
+
+The first partition built by ``make`` (``make THREADS=8 signoff`` in a clean clone of e0a97f4)
+carried three changes against route-3d: the netlist mapped without ABC's AIG rewriting
+(runs/synthesis.rst), the SRAM row starting at the west edge, and the SRAM clock rule keeping M4
+at its default width. Trial part6 ran the same commit by hand at 7 threads to the route stage and
+gave the same figures to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-3d
+     - make-part-1
+   * - setup WNS after the route stage (SS)
+     - -68.7 ps
+     - -5.0 ps (TNS -20.0 ps)
+   * - hold WNS after the route stage (FF)
+     - +15.0 ps
+     - +14.8 ps
+   * - SLVT share after the route stage
+     - 5.4% at the tree stage
+     - 2.5%
+   * - extra global-route iterations
+     - 6
+     - about 100; the router dropped the double-width rule from two of SRAM 5's clock nets
+       (GRT-0273)
+   * - router violations after its 20 passes
+     - 19 (12 at SRAM 0's corner, 6 Rect Only)
+     - 113 (none at an SRAM corner, no Rect Only)
+   * - detailed route time (threads)
+     - 50 min 37 s (7)
+     - 57 min 16 s (8)
+
+Pass by pass the router fell from 29,254 to 190 by pass 18, rose to 656 in pass 19 and ended at
+113. Of those, 109 lie in 10 x 10 um at the south edge, x 55 to 65 um, at the threshold and
+register-bus pins (``pool_threshold``, ``cfg_rdata``): end-of-line keep-out, spacing and shorts
+on M2 to M4. At pass 15 that spot held 177 of 200. The tree stage's hold repair had put 158
+``BUFx2_ASAP7_75t_R`` hold buffers beside the pin registers in 10 x 15 um there, where placement
+had already packed the band along the pins to 74 to 94% of its area (5 um bins). The pin inputs
+are constrained with a minimum input delay of zero from the mean register arrival, so each pin
+register's input takes one or two buffers.
+
+The fix (commit 4035d10) holds the 8 um band along the pin edge to 50% during global placement,
+as the band under the SRAM row is held to 45%. On the tree stage's database of make-part-2 the
+bins along the pins read 43 to 61% after hold repair (74 to 91% before), at setup +0.5 ps and
+hold +13.0 ps.

@@ -295,3 +295,55 @@ of the 3,271 on ``clk``) taps of their own, padded to 25 ps ahead of the others.
 half of the registers, the mean moved with them, and the paths out of them into the other
 registers lost the margin that the inputs gained: the hold buffers at registers rose from 2,492
 to 3,396 and the total to 8,942. The change was taken out again. U's port is the flow's.
+
+Trial top6: the new netlist and the grid of narrow M8 straps
+------------------------------------------------------------
+
+Trial top6 ran the top on the netlist mapped without ABC's AIG rewriting (commit bc6ff0a, 7
+threads), over views that a scratch script wrote from make-part-1's global-route database (one
+corner a session, global-route parasitics). Placement closed setup at +37.5 ps (-45.7 ps in
+top-place-2), with 4.6% SLVT.
+
+The tree stage crashed in its repair, in the session that had built the trunk::
+
+    Signal 11 received
+     2# odb::dbModITerm::getParent() const
+     4# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+     5# rsz::RepairDesign::repairDriver(...)
+
+The same database, written just before ``repair_design`` and read again in a new session, was
+repaired without fault (490 buffers on 212 nets), so the repairs now run in a session of their
+own, flow/cts_repair.tcl (commit c93d0de). Trial top6c is that flow:
+
+=========================================  ==============
+figure (tree stage, after repair)          top6c
+=========================================  ==============
+setup WNS at SS                            -22.8 ps
+hold WNS at FF, endpoints under 15 ps      +14.8 ps, 2
+hold buffers                               8,857
+clock insertion at SS, mean / max          492.9 / 552.7 ps
+worst clock pin                            144.9 ps (``clkbuf_0_mgmt_clk/A``), 2 over 80 ps
+=========================================  ==============
+
+Before repair 3,366 endpoints were under the 15 ps hold margin at FF (on placement
+parasitics). A scratch script sorted them by start and end:
+
+=======================================  =========  ============
+start to end                             endpoints  worst slack
+=======================================  =========  ============
+top register to top register, D          1,812      -48.1 ps
+top register to top register, SI         452        -57.3 ps
+``pfc_rx_time`` port to a register       518        -53.5 ps
+``arr_desc`` port to a register          389        -54.1 ps
+other ports to a register                88         -53.5 ps
+partition output to a register           107        +6.1 ps
+=======================================  =========  ============
+
+Of the register-to-register D paths, 815 run from one dequeue lane register to another and 336
+into the lanes' ``deq_desc`` outputs. The worst of them launches at ``mid_desc`` and captures at
+the same lane's ``skid_data`` through one inverter (37 ps of data). The two banks hang on their
+own clock gates, and both gates reach the trunk at nearly one time (263.5 and 265.3 ps), but
+the capturing bank spans more than the 60 um leaf reach along the dequeue pins, so its far half
+gets two more buffers (``clkbuf_leaf_far``) and arrives 61 ps after the launch. The hold buffers
+at the top come mostly from the spread inside gated banks, which the trunk does not balance,
+and from the input ports, as in trial U.

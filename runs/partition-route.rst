@@ -374,3 +374,43 @@ The fix (commit 4035d10) holds the 8 um band along the pin edge to 50% during gl
 as the band under the SRAM row is held to 45%. On the tree stage's database of make-part-2 the
 bins along the pins read 43 to 61% after hold repair (74 to 91% before), at setup +0.5 ps and
 hold +13.0 ps.
+
+Make-part-2: the partition from a clean checkout, routed clean
+--------------------------------------------------------------
+
+``make THREADS=8 final-part`` in a clean clone of 4035d10 built the partition from synthesis to
+its GDS and timing views in 65 min 48 s, against about three hours for the stages of route-3d.
+The router ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - figures
+   * - synthesis, floorplan
+     - 1.0
+     - 52.6% starting utilization
+   * - placement
+     - 4.2
+     - setup +4.3 ps, hold -2.6 ps; pin band at 43 to 61% after hold repair
+   * - tree and its repairs
+     - 4.2
+     - setup +0.5 ps, hold +13.0 ps, 3,466 hold buffers
+   * - global route and repair
+     - 14.2
+     - 0 overflow; setup -0.8 ps, hold +15.0 ps; two of SRAM 5's clock nets lost the
+       double-width rule (GRT-0273), as in make-part-1
+   * - detailed route
+     - 30.2
+     - router 25,077, 7,409, 6,121, 1,085, 380, 194, 143, 108, 61, 49, 13, 13, 3 (five passes),
+       8, 0 violations (19 passes, 26 min 23 s)
+   * - threshold-voltage ECO
+     - 7.2
+     - extracted: setup -23.4 to +10.4 ps (1,253 cells one flavour faster), hold at FF 8.2 to
+       12.2 ps (299 cells one flavour slower), 15 endpoints under the 15 ps margin
+   * - final stage, three views, picture
+     - 4.9
+     - setup +10.4 ps, hold +12.2 ps, SLVT 3.7%; clock insertion 240.6 ps mean and 257.6 ps
+       at most at SS, skew 43.4 ps (SS) and 35.5 ps (FF), worst clock pin 69.5 ps (SRAM 6
+       ``rclk``)

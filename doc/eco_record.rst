@@ -23,9 +23,9 @@ share of the area, which sign-off does not measure, is measured by ``make hold-s
 Figures
 -------
 
-Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-1 (the
-ECO stage on the base of record), signoff-b-part-1 (sign-off's logic checks on its repaired
-database) and signoff-b-part-2 (sign-off on its finished layout).
+Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-2 (the
+ECO stage on make-part-2, the partition that signs off) and signoff-b-part-3 (sign-off on its
+finished layout), both at commit 3daa26a, whose flow is that of 4035d10.
 
 .. list-table::
    :header-rows: 1
@@ -36,42 +36,49 @@ database) and signoff-b-part-2 (sign-off on its finished layout).
      - partition
      - top
    * - cells added, resized, moved, removed
-     - 3% of the base's cells (1,531 and 1,526)
-     - 1,062: 1,026 added, 36 resized, none moved or removed (signoff-b-part-2)
+     - 3% of the base's cells (1,504 of 50,148; the locked goal is 1,531)
+     - 591: 575 added, 16 resized, none moved or removed (stepb-part-2, signoff-b-part-3)
      - not yet measured
    * - data pins over 100 ps at SS
      - none
-     - 2,648 on the base; 101 after the ECO (signoff-b-part-2), fails
+     - 1,432 on the base; none on the repair's estimates, 52 after the route (worst 109.7 ps,
+       signoff-b-part-3), fails
      - not yet measured
    * - setup at SS
      - not negative
-     - +3.4 ps on the base; -19.9 ps on 40 endpoints after the ECO (signoff-b-part-2), fails
+     - +10.4 ps on the base; -4.6 ps on 8 endpoints after the ECO (signoff-b-part-3), fails
      - not yet measured
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
-     - +2.0 / +7.6 / +13.2 ps (signoff-b-part-2)
+     - +3.8 / +11.5 / +17.5 ps (signoff-b-part-3)
      - not yet measured
    * - hold buffers, share of standard-cell area
      - 8%
-     - 3.52%, 3,699 buffers of which 3,698 are the base's (stepb-part-1, make hold-share-part)
+     - 3.53%, 3,613 buffers, all of them the base's (stepb-part-2)
      - not yet measured
    * - equivalence with the base netlist
      - proved
-     - proved: 206 outputs, 7,939 registers, 1,168 macro inputs (signoff-b-part-2)
+     - proved: 206 outputs, 7,679 registers, 1,168 macro inputs (signoff-b-part-3)
      - not yet measured
    * - frozen logic, pins, outline, clock tree, placement
      - no change
-     - no change (signoff-b-part-2)
+     - no change (signoff-b-part-3)
      - not yet measured
    * - router violations, opens, shorts
      - none
-     - 1,386, 6 SRAM clock nets open, 114 shorts (signoff-b-part-2), fails; the base has 433
-       violations and 26 shorts under the SRAM row
+     - 59 router violations, SRAM 4's write-clock net open, 14 shorts, 6 DRC markers in 3 rules
+       (signoff-b-part-3), fails; the base has none
      - not yet measured
+
+On the earlier base vt-part-1 (stepb-part-1, signoff-b-part-2) the same stage changed 1,062
+cells and left setup at -19.9 ps on 40 endpoints, 101 data pins over 100 ps, 1,386 router
+violations, 6 open SRAM clock nets and 114 shorts.
 
 Open
 ----
 
-The partition does not meet Stepping B yet: setup, data slew and the route fail, as the run
-record of Stepping B describes. The top's ECO has not run; its constraints and sign-off
-configuration are written.
+The partition does not meet Stepping B yet: setup, data slew and the route fail. The route of
+the changed nets takes down about 6,900 nets (3,951 whose pins changed and 2,934 around them),
+and its violations lie just above the band along the pins, above the threshold and register-bus
+pins. One of the SRAM write-clock nets, whose double-width rule the reroute gives up, is left
+open. The top's ECO has not run; its constraints and sign-off configuration are written.

@@ -352,7 +352,10 @@ partition columns. Its tree runs in the channels to the eight partition clock pi
 flops, balanced against each partition's insertion delay as given by its abstract. ``mgmt_clk`` has a
 small tree in the bridge area on the north edge. Both trees are built to meet 80 ps at the slow
 corner. Within each level the skew between register clock pins is held to 60 ps. The
-partition's insertion delay is about 260 ps at SS. The top's cannot be less than the trunk to the
+partition's insertion delay is about 260 ps at SS (make-part-2: 240.6 ps mean and 257.6 ps at
+most at SS, 147.7 ps at most at FF, with 43.4 ps of skew; three delay buffers at the root of its
+register tree, about 60 ps, balance it with the trees behind the 139 clock gates, which the
+builder puts on a tree of their own). The top's cannot be less than the trunk to the
 farthest partition pin plus that pin's lead, about 0.3 ps/um x 370 um + 240 ps = 350 ps, before
 the root, the sub-roots and the drops, so it is about 500 ps at SS (derived below). Its 5% OCV,
 about 25 ps on a clock path that a port path does not share with the reference register, is

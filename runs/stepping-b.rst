@@ -219,3 +219,53 @@ global_connect skips, and their 28 supply pins stayed unconnected on the first t
 finish phase). Sign-off's rtl, gatesim, power, ir, antenna and function checks were not run on
 Stepping B. The top's ECO was not tried, since the partition's did not succeed; its constraints
 and configuration are written and validate.
+
+On the signed-off base (stepb-part-2)
+-------------------------------------
+
+``make THREADS=8 stepping-b-part`` and ``make THREADS=8 signoff-b-part`` ran in the clean clone
+of make-part-2 (commit 3daa26a, the flow of 4035d10), through make's phases without a hand step,
+in 37 min 51 s and 35 min 36 s. The base had 1,432 data pins over 100 ps on its extracted
+layout, setup +10.4 ps and hold +7.2 ps at FF with the 10 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stepb-part-1 (on vt-part-1)
+     - stepb-part-2 (on make-part-2)
+   * - cells changed (added, resized)
+     - 1,062 (1,026, 36)
+     - 591 (575, 16)
+   * - nets routed again (pins changed, around them)
+     - not recorded
+     - 3,951 and 2,934
+   * - router violations after the route, tries
+     - 1,386
+     - 59, two tries (the first stopped on a pin without access, DRT-1231)
+   * - setup at SS, endpoints
+     - -19.9 ps, 40
+     - -4.6 ps, 8
+   * - hold at FF / TT / SS (10 ps uncertainty)
+     - +2.0 / +7.6 / +13.2 ps
+     - +3.8 / +11.5 / +17.5 ps
+   * - data pins over 100 ps at SS
+     - 101
+     - 52, worst 109.7 ps
+   * - shorts, opens
+     - 114, 6 SRAM clock nets
+     - 14, SRAM 4's write-clock net
+   * - DRC markers
+     - 86
+     - 6 in 3 rules (M4 bend and spacing)
+   * - hold buffers' share
+     - 3.52%
+     - 3.53%
+
+Sign-off (signoff-b-part-3) passes 21 groups, among them equiv, frozen (no change to logic,
+pins, outline, clock tree or placement), goals (591 changed against 1,531), clocks, gatesim,
+rtl, ir, power and mutants. It fails on slack, electrical, routing, parasitics, lvs and drc as
+above, and on record, since runs/signoff.csv has no Stepping B row yet. The route's violations
+lie at x 54 to 77 um, y 16 to 22 um, just above the band held free along the pins. What is
+needed next is unchanged: a route that keeps the SRAM clock nets, and a second round on the
+extracted layout for the last setup endpoints and slew pins.

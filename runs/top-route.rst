@@ -300,7 +300,7 @@ insertion at SS 589.6 ps mean and 678.5 ps max, 0 overflow. The repairs at this 
 on placement parasitics, so what is left is for the ECO stage on the extracted layout.
 
 The tap roots moved to the centre of their buffers (commit 8d9557b)
------------------------------------------------------------------
+-------------------------------------------------------------------
 
 On the routed parasitics of the stage above, the leaf buffers of tap 16 were the worst clock pins
 (112.1 ps). The tap's root buffer, a BUFx24 after the two rounds of sizing, stood where the
@@ -387,3 +387,72 @@ channels, so the placer strings them along the middle row's horizontal channel, 
 follow it, while M6 over the partitions beside it is nearly empty. Not tried yet: keeping these
 buses' repeaters in the vertical channels so that their wires cross the partitions on M6, and
 putting the input ports' hold buffers at the ports.
+
+Make-top-1: the top over the signed-off partition
+-------------------------------------------------
+
+``make THREADS=8 route-top`` in the clean clone of make-part-2 (commit 8cb85c5, whose top flow is
+that of c93d0de with the narrow M8 straps) built the top over make-part-2's views. Its detailed
+route had not ended when this was written, so only the stages before it are recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top6c
+     - make-top-1
+   * - partition views from
+     - make-part-1 global route
+     - make-part-2 final
+   * - placement setup WNS at SS
+     - +37.5 ps
+     - +56.8 ps
+   * - tree stage: hold buffers
+     - 8,857
+     - 7,854
+   * - tree stage: setup / hold after repair
+     - -22.8 / +14.8 ps
+     - +2.3 / +15.0 ps
+   * - clk insertion at SS, mean / max
+     - 492.9 / 552.7 ps
+     - 479.9 / 579.4 ps
+   * - first global route: setup, overflow
+     - -223.9 ps, 0
+     - -393.9 ps, 0
+   * - route stage: setup WNS / TNS at SS
+     - -217.2 / -3,359 ps
+     - -329.0 / -3,061 ps
+   * - route stage: hold WNS at FF
+     - -14.1 ps
+     - -3.0 ps
+   * - route stage: data slew violations
+     - 499
+     - 547
+   * - route stage: clock pins over 80 ps
+     - 11
+     - 5
+
+The 36 endpoints that miss setup after the route stage are almost all the ``part_rx_time`` and
+``part_rx_valid`` registers, whose data come from the ``pfc_rx_*`` ports on the east edge below
+the notch with their 420 ps input budget. The registers stand by the partitions they feed, in the
+channel at x 180 um, about 360 um of die from their ports at x 538 um, and the repeater chain
+between is spaced about 200 um, so each long stage takes 130 to 186 ps of wire delay on the
+global route's layers::
+
+      420.0  942.4 v input external delay
+       34.7 1047.7 v wire50206/Y (BUFx24_ASAP7_75t_L)
+      176.8 1224.4 v wire52808/Y (BUFx16f_ASAP7_75t_L)
+      159.0 1427.7 v place41582/Y (BUFx3_ASAP7_75t_L)
+      186.1 1684.4 v wire49647/Y (BUFx24_ASAP7_75t_L)
+      130.2 1814.6 v wire49646/Y (BUFx10_ASAP7_75t_SL)
+    -329.0  slack at part_rx_time[116]/D
+
+Sizing the drivers up (the route stage's five rounds) cannot shorten such a wire. What the data
+call for: repeaters at a planned spacing on these buses (about 60 um), on M6 and M7 where they
+cross the partitions, or the PFC records registered at the east edge first, which the plan's
+hop budget allows only if the port's 420 ps leaves the register at the port.
+
+The ``mgmt_clk`` port lands at x 349.5 um on the north edge, the last of its edge's pins by the
+order of the pin script, while the builder put its root buffer at the centre of its 15 sinks at
+x 211 um. The unbuffered 138 um between them gives 144 to 146 ps of slew at the root's input,
+over the 80 ps limit.

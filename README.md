@@ -34,18 +34,19 @@ SRAM row along the north edge from the west corner, pins on the south edge) is i
   SRAM row now starts at the west edge, the SRAM clock jogs on M4 keep the default width, and the
   bands along the pins and under the SRAM row are held to 50% and 45% cells during placement.
 - Top: its layout of record is still vt-top-1 of commit 504ceb3 (signoff-top-6), built stage by
-  stage over the old partition. It has not been built on make-part-2's views. A trial on the
-  current flow (top6c, over views of an earlier partition's global route) shows what stands in the
-  way: 8,857 hold buffers at the tree stage, most of them for the spread inside gated register
-  banks, which the trunk does not balance, and for input ports
-  ([runs/top-clock-trials.rst](runs/top-clock-trials.rst)); and setup -217 ps on the global
-  route's parasitics, on the ``pfc_rx_time`` inputs from the east edge. Its grid now has M8 in
+  stage over the old partition. Built by make over make-part-2's views (make-top-1), it reached
+  its detailed route, which had not ended when this was written. That run and a trial before it
+  (top6c) show what stands in the way: 7,854 to 8,857 hold buffers at the tree stage, most of
+  them for the spread inside gated register banks, which the trunk does not balance, and for
+  input ports
+  ([runs/top-clock-trials.rst](runs/top-clock-trials.rst)); and setup -329.0 ps on the global
+  route's parasitics, on the ``pfc_rx_*`` inputs from the east edge. Its grid now has M8 in
   0.6 um straps (IR 1.24% when built again on vt-top-1's layout, and M6 pads of the via stacks
   under the deck's 640 nm; [runs/top-ir.rst](runs/top-ir.rst)).
 
 `make signoff` has still not run whole in one call: the partition's part of it now takes about
-an hour to the views and 20 minutes of sign-off, and the top's stages have not been run at the
-current commit.
+an hour to the views and 20 minutes of sign-off, and the top's stages ran by make to its detailed
+route (make-top-1) without a finished layout yet.
 
 - Top (signoff-top-6 on vt-top-1): 19 groups pass, among them equiv, rtl, bench, gatesim,
   crossings, mutants, coverage, corners, grid, macros, sdc and goals (850.3 M descriptors/s each
@@ -109,7 +110,7 @@ four-state reset check and the floorplan check.
 Open, each with its figure in [signoff/pending](signoff/pending):
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count
   (the plan derives the size from the flip-flops);
-- the top has not been built on make-part-2's views, so its level check still reads an older
+- no top has been finished over make-part-2, so the top's level check still reads an older
   partition, and the flat timing and the IR sum have no run on the current partition;
 - the top's clock tree: clk skew 140.0 ps and insertion 707.4 ps at SS on vt-top-1 against the
   plan's 60 and about 500, port skew 80.4 ps on 16 of 2,811 port registers, 46 clock pins over
@@ -117,8 +118,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   data pins over 150 ps. On the current flow (trial top6c) the tree stage needs 8,857 hold
   buffers, mostly for the spread inside gated register banks whose far halves get extra leaf
   buffers, and for input ports ([runs/top-clock-trials.rst](runs/top-clock-trials.rst));
-- the top's setup on the current netlist and grid: -217 ps on the global route's parasitics
-  (top6c), on ``pfc_rx_time`` inputs that cross from the east edge to registers far inside;
+- the top's setup on the current netlist and grid: -329.0 ps on the global route's parasitics
+  over make-part-2's views (make-top-1, -217.2 ps in top6c), on the ``pfc_rx_*`` inputs, whose
+  registers stand 360 um from their east-edge ports behind repeaters about 200 um apart
+  ([runs/top-route.rst](runs/top-route.rst)); and the ``mgmt_clk`` port 138 um from its root
+  buffer (146 ps of clock slew);
 - the busiest stretch of channel, between partitions 1 and 4 (x 260 to 340 um, y 116 to 127 um),
   which held most of top-route-4's 24 router violations (4 shorts) and DRC markers;
 - the top's IR drop (4.20% on vt-top-1 against 2%) and so the IR sum; the current grid (1.24%
@@ -129,8 +133,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the threshold-voltage ECO stage of the top as committed differs from the one of 504ceb3 that
   made vt-top-1; its clock phase needs a guard on the port registers' spread (trial vt9);
 - `make signoff` has not run whole in one call from a clean checkout. The partition's part of it
-  now takes about 66 minutes to its views and about 20 of sign-off; the top's stages have not run
-  at the current commit.
+  now takes about 66 minutes to its views and about 20 of sign-off; the top's stages ran to the
+  detailed route (make-top-1), which had not ended when this was written.
 
 ## Building and testing
 

@@ -100,8 +100,8 @@ port's move), the full RTL of both levels (frozen at commit 1a9c283, one change 
 reference model and the self-checking top-level testbench (twelve runs, all passing, including
 the sustained-rate run) with mutants above the bar at both levels, constraints for both modes at
 both levels, scan stitched by location at both levels, the floorplan check, and the partition:
-built by `make` from a clean clone in about an hour with a threshold-voltage ECO that trims
-rather than closes (make-part-2), and signed off (signoff-part-9, SIGNOFF PASS), with every own
+built by `make` from a clean clone in about an hour (make-part-2; its threshold-voltage ECO took
+setup from -23.4 to +10.4 ps on the extracted route with 1,253 swaps), and signed off (signoff-part-9, SIGNOFF PASS), with every own
 check that applies to it passing (own-checks-part-4: scan shift of 4 of 4 chains, the four-state
 reset check, clock slew at every clock pin and corner, the targets and the floorplan check).
 On the top, the own checks that pass on vt-top-1 are scan shift (36 of 36 chains), the

@@ -659,6 +659,116 @@ foreach net [dict values $trunk_taps_nets] {
   incr moved
 }
 puts "trunk: $moved tap roots moved to the centre of their buffers"
+
+# the driver, registers, driven buffers and dummy loads of a clock net
+proc clock_net_loads {net} {
+  set driver ""
+  set registers {}
+  set buffers {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} { set driver $inst; continue }
+    if {[[$inst getMaster] isSequential]} { lappend registers $iterm; continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { lappend dummies $inst; continue }
+    lappend buffers $iterm
+  }
+  return [list $driver $registers $buffers $dummies]
+}
+
+proc pin_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+proc pin_radius {iterms centre} {
+  lassign $centre cx cy
+  set radius 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set radius [expr {max($radius, abs($x - $cx) + abs($y - $cy))}]
+  }
+  return $radius
+}
+
+set tree_nets [dict values $trunk_taps_nets]
+foreach gate $gates { lappend tree_nets [[$gate findITerm GCLK] getNet] }
+
+# A clock net whose loads reach farther than clock_net_radius from their centre is split in two
+# along its longer side, the second half driven by a twin of its driver on the same input net,
+# so that no level is added. Leaf nets spread along a margin (88 um at tap 9) and the root net of
+# a tap 100 um long (tap 23) came to 60 ps at TT and 82 ps at SS on their far pins (trial leaf1).
+# With them split, no register pin came over 39 ps at TT (trial leaf2).
+set split 0
+set nets $tree_nets
+set seen {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  lassign [clock_net_loads $net] driver registers buffers dummies
+  foreach iterm $buffers {
+    set child [[[$iterm getInst] findITerm Y] getNet]
+    if {![dict exists $seen [$child getId]]} { lappend nets $child }
+    dict set seen [$child getId] 1
+  }
+  set loads [concat $registers $buffers]
+  if {$driver eq "" || [llength $loads] < 4 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  if {$input eq "NULL" || [pin_radius $loads [pin_centre $loads]] <= [dbu $clock_net_radius]} continue
+  # a gate's output is left as it is: a twin there slewed 102 ps at the gate's far loads (trial leaf2)
+  set parent [lindex [clock_net_loads $input] 0]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  set twin_net [trunk_new_net clknet_split_$split]
+  set twin [trunk_new_buffer [[$driver getMaster] getName] clkbuf_split_$split {*}[pin_centre $far]]
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  foreach inst [concat [list $driver] $dummies] { $inst setLocation {*}[pin_centre $near] }
+  lappend nets $net $twin_net
+  incr split
+}
+puts "trunk: $split wide clock nets split"
+
+# Each leaf buffer goes to the centre of its registers when it stands farther than
+# clock_leaf_offset from it. A bank that lies in a margin and the channel beside it got its leaf
+# buffers at the builder's H-tree points in the channel, up to 55 um from their registers, and
+# those leaf wires slewed 86.5 ps at SS (trial grid3). The longer wires upstream then get
+# repeaters below.
+set moved 0
+set nets $tree_nets
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  lassign [clock_net_loads $net] driver registers buffers dummies
+  foreach iterm $buffers { lappend nets [[[$iterm getInst] findITerm Y] getNet] }
+  if {$driver eq "" || [llength $buffers] || [llength $registers] < 2} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [pin_centre $registers] cx cy
+  lassign [$driver getLocation] dx dy
+  if {abs($cx - $dx) + abs($cy - $dy) <= [dbu $clock_leaf_offset]} continue
+  # the builder's dummy loads go along, so that the balance stands
+  foreach inst [concat [list $driver] $dummies] { $inst setLocation $cx $cy }
+  incr moved
+}
+puts "trunk: $moved leaf buffers moved to the centre of their registers"
 detailed_placement
 
 if {[info exists clock_leaf_reach]} {

@@ -109,6 +109,8 @@ set clock_tree_script flow/tree_trunk.tcl
 set clock_gate_port clk
 set clock_leaf_reach 60.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_leaf_offset 10.0
+set clock_net_radius 30.0
 set cts_options {-distance_between_buffers 50 -apply_ndr none}
 set block_clock_pin clk
 set block_clock_port clk

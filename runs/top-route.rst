@@ -585,3 +585,54 @@ pass   grid3       top-route-4
 4      1,596       3,069
 5      1,098       2,492
 =====  ==========  ============
+
+Clock leaves of the top's tree
+------------------------------
+
+Sign-off reads clock-pin slew at TT against 60 ps, and on the top's global-route parasitics the
+TT slews come within a few picoseconds of the SS ones, because the leaf wires, not the drivers,
+set them. grid3's global route read 84.4 ps at TT on ``deq_desc[324]`` and 83 register clock pins
+over 60 ps (a script of the trials that times the stage's database at one corner), besides its 12
+pins over 80 ps at SS.
+
+The twelve pins of dequeue lane 6 hang on one leaf net, ``clknet_3_1_0__13283_``, whose
+``BUFx24`` driver stands at (521, 14) um in the channel east of partition 2 while its 13 registers
+lie at x 474 to 493 um in the south margin. The clock gate of that bank sits at its bank's median,
+in the channel, since the bank's 64 registers form an L along the margin and the channel; the
+builder's H-tree points then fall in the channel, and all eight leaf buffers of the bank with
+them. Over the whole tree, 26 leaf nets had their driver more than 40 um from their registers,
+which lay within 4 to 15 um of their own centre. A second kind spreads its registers along a
+margin: tap 9's leaf ``clknet_4_1__leaf_trunk_tap_9`` spans x 9.6 to 97.4 um, and tap 23's root
+net reaches 16 ``BUFx16f`` inputs over 100 um of the west margin (82.0 ps at SS).
+
+The tree script now takes two steps after the builder, ahead of the leaf repeaters and the
+tuning of taps, gates and partition pins:
+
+- a clock net whose loads reach more than 30 um from their centre is split in two along its
+  longer side, the second half driven by a twin of its driver on the same input net, so that no
+  level is added; nets under a clock gate's output are left as they are;
+- a leaf buffer more than 10 um from its registers' centre is moved there, with the builder's
+  dummy loads.
+
+Trials from grid3's placement (scratch, 6 threads), tree stage and global route:
+
+=========================================  ==========  ==========  ==========  ==========
+figure (route stage, global route's RC)    grid3       leaf1       leaf2       leaf3
+=========================================  ==========  ==========  ==========  ==========
+leaf buffers moved                         0           148         134         134
+clock nets split                           0           0           61          46
+setup WNS at SS                            -20.9 ps    +11.6 ps    +6.1 ps     +28.5 ps
+hold WNS at FF                             -1.5 ps     -7.7 ps     -0.6 ps     -5.1 ps
+clock pins over 80 ps at SS (worst)        12 (86.5)   8 (82.1)    9 (102.4)   0 (62.0)
+register clock pins at TT, worst           84.4 ps     59.7 ps     39.0 ps     39.0 ps
+clock pins over 60 ps at TT                141         43          4           0
+data pins over 150 ps                      49          51          61          56
+=========================================  ==========  ==========  ==========  ==========
+
+leaf1 moves only. leaf2 also splits nets under gates, and there the twin put a gate's output
+net over 80 um (``_23900_`` driving three ``BUFx16f`` at y 14, 20 and 96 um: 102.4 ps at SS), so
+leaf3 leaves gates' outputs alone. The flow takes leaf3 (commit 22d14d9). The enable path of
+grid3 (``deq_ready[4]`` into ``_23890_/ENA``) met in all three (+32.6, +24.4 and +28.5 ps) and is
+still the worst endpoint of leaf2 and leaf3. In grid3 it ran from the port at (335, 0) um up to
+its logic at (294, 119) um and back down to the gate at (285, 13) um, and the gate's clock comes
+184 ps ahead of its bank's registers, so it stays the path to watch.

@@ -636,3 +636,39 @@ grid3 (``deq_ready[4]`` into ``_23890_/ENA``) met in all three (+32.6, +24.4 and
 still the worst endpoint of leaf2 and leaf3. In grid3 it ran from the port at (335, 0) um up to
 its logic at (294, 119) um and back down to the gate at (285, 13) um, and the gate's clock comes
 184 ps ahead of its bank's registers, so it stays the path to watch.
+
+Data nets left over the limit after global route
+------------------------------------------------
+
+leaf3's route stage leaves 56 data pins over 150 ps at SS and 628 over the flow's 100 ps. The
+stage's repair works on placement parasitics, and its drive rounds then size up the drivers of
+slow nets on the global route's, five times. What is left sits behind drivers that have no
+stronger size: registers (``pfc_tx_time[118]/QN`` at 333 ps into a scan input 28 um away, whose
+route goes 43 um south to M6 over partition 5 and back, since the strip under the notch at y 229
+to 240 um has no horizontal room), the partitions' outputs, the kit's delay cells, and the
+largest buffers, whose wires run far round (``BUFx24`` drivers, 30 nets over 100 ps).
+
+Trials on leaf3's tree stage (scratch, 4 threads), each adding a step as the stage writes its
+database: a buffer beside each such driver, or halfway to the farthest load behind the largest
+buffers, and five more drive rounds. Repair on the routed parasitics itself, and the new buffers
+put in with the router's incremental window open on routed parasitics, both stopped on
+``[ERROR EST-0104] inconsistent parasitics state``; with placement parasitics inside the window,
+as the stage's own repairs do, it ran.
+
+========================================  ==========  ==========  ==========  ==========
+figure (route stage, global route's RC)   leaf3       drv1        drv2        drv3
+========================================  ==========  ==========  ==========  ==========
+nets buffered (limit)                     none        113 (100)   143 (100)   11 (150)
+data pins over 150 ps                     56          23          29          23
+data pins over 100 ps                     628         185         163         563
+hold WNS at FF                            -5.1 ps     -28.8 ps    -28.4 ps    -14.2 ps
+hold TNS at FF                            -7.9 ps     -110.8 ps   -89.1 ps    -25.7 ps
+setup WNS at SS                           +28.5 ps    +28.5 ps    +28.5 ps    +28.5 ps
+========================================  ==========  ==========  ==========  ==========
+
+drv2 adds hold repair after the buffers, which on placement parasitics found 6 endpoints and
+left the global route's -28.4 ps. The hold misses are PFC inputs into their first registers
+(``pfc_rx_time[984]``, ``pfc_rx_enable[58]``), whose nets got the new buffers. Fifteen of drv3's
+23 pins are behind ``BUFx24`` repeaters, which the halfway buffer did not help. None of these is
+in the flow: the routed top of make-signoff-1 (leaf3's flow) shows first what the detailed route
+and the threshold-voltage ECO leave.

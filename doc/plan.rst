@@ -394,6 +394,16 @@ dequeue pins, at about 202 um and 370 um from partition 5's pin, which costs 13 
 against the best place. Long leaf nets of gated banks split across a partition get a
 buffer at each end of a wire over it.
 
+Sign-off holds register clock pins to 60 ps at TT, and on the top's wires the TT slew comes
+within a few picoseconds of the SS one, so the leaf wires must stay short. After the builder, a
+clock net whose loads reach more than 30 um from their centre is split in two along its longer
+side, the second half driven by a twin of its driver on the same input net (no level is added,
+and a clock gate's output net is left whole), and a leaf buffer more than 10 um from its
+registers' centre is moved there. A gated bank that lies along a margin and its channel
+otherwise gets its leaf buffers at the builder's H-tree points in the channel, up to 55 um from
+the registers. On the global route this keeps every clock pin at or under 62.0 ps at SS and
+55.5 ps at TT (trial leaf3, runs/top-route.rst).
+
 The top's first global route takes the clock nets alone and then routes the signals around them
 incrementally (flow/global_route_top.tcl): routed together, about 30 of the trunk's nets went
 far round the busiest horizontal channel, over the partitions, and the tree lost its balance on

@@ -284,6 +284,9 @@ if {$phase eq "repair"} {
   set file [open $dir/reports/stepping_b.figures w]
   dict for {key value} $figures { puts $file "$key $value" }
   close $file
+  set file [open $dir/reports/changed_cells w]
+  foreach name [dict keys $changed_cells] { puts $file $name }
+  close $file
   dict for {key value} $figures { puts "figure: $key $value" }
   write_db $dir/repaired.odb
 
@@ -318,30 +321,92 @@ if {$phase eq "route"} {
   }
   puts "stepping_b: [llength $access_nets] more nets routed again for their pins' access"
 
-  # The SRAM clock nets, the only ones with a non-default rule, are not routed again, but the
-  # router tears one up where a violation touches it (SRAM 4's write clock was left open so in
-  # stepb-part-2), so their wires are compared after the route. Held as special nets they
-  # crashed the router's write-back (segfault in dbITerm::setAccessPoint), which also destroys
-  # the regular wires of special nets.
-  proc wire_shapes {wire} {
+  # Every net that kept its wires is held: the router neither rips up nor writes back a net whose
+  # wire starts with a FIXED path, so a single-point FIXED path is put ahead of the base's wire,
+  # which is parked in the net's global wire until the route is done. Without the hold the router
+  # tore up SRAM clock nets where a violation touched them and left SRAM 4's write clock open
+  # (stepb-part-2, stepb-part-4). Held as special nets instead, they crashed its write-back.
+  # With STEPB_HOLD=clear, nets with M1 or M2 over a new or resized cell stay free for the router
+  # to move, the SRAM clock nets aside.
+  set hold_mode [expr {[info exists ::env(STEPB_HOLD)] && $::env(STEPB_HOLD) ne "" ? $::env(STEPB_HOLD) : "all"}]
+  if {$hold_mode ni {all clear}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all or clear)" }
+
+  proc wire_raw {wire} {
+    set raw {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} { lappend raw [$wire getOpcode $index] [$wire getData $index] }
+    return [join $raw]
+  }
+
+  # free nets: M1, M2 and their vias over a changed cell
+  set free {}
+  if {$hold_mode eq "clear"} {
+    set bin 5000
+    set boxes {}
+    set stream [open $dir/reports/changed_cells]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      set box [[[block] findInst $name] getBBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} { dict lappend boxes $x,$y $rect }
+      }
+    }
+    close $stream
     set paths [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set item [odb::new_dbWirePathShape]
-    set shapes {}
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [odb::dbWirePathShape_shape_get $item]
-        lappend shapes [list [[odb::dbWirePathShape_layer_get $item] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach net [[block] getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+      $paths begin [$net getWire]
+      set covers 0
+      while {!$covers && [$paths getNextPath $path]} {
+        while {!$covers && [$paths getNextShape $item]} {
+          if {[[odb::dbWirePathShape_layer_get $item] getName] ni {M1 M2 V1 V2}} continue
+          set shape [odb::dbWirePathShape_shape_get $item]
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+          for {set x [expr {$x0 / $bin}]} {!$covers && $x <= $x1 / $bin} {incr x} {
+            for {set y [expr {$y0 / $bin}]} {!$covers && $y <= $y1 / $bin} {incr y} {
+              if {![dict exists $boxes $x,$y]} continue
+              foreach rect [dict get $boxes $x,$y] {
+                lassign $rect a0 b0 a1 b1
+                if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { set covers 1; break }
+              }
+            }
+          }
+        }
       }
+      if {$covers} { dict set free [$net getName] 1 }
     }
-    return [lsort $shapes]
   }
-  set ndr_nets {}
+
+  set held {}
+  set encoder [odb::dbWireEncoder]
+  set decoder [odb::dbWireDecoder]
   foreach net [[block] getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    dict set ndr_nets [$net getName] [wire_shapes [$net getWire]]
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} continue
+    if {[$net getGlobalWire] ne "NULL"} { error "stepping_b: [$net getName] already has a global wire" }
+    set wire [$net getWire]
+    set raw [wire_raw $wire]
+    $decoder begin $wire
+    $decoder next
+    set layer [$decoder getLayer]
+    while {[set op [$decoder next]] ni {4 5}} {
+      if {$op == 12} { error "stepping_b: [$net getName] has a wire without a point" }
+    }
+    lassign [$decoder getPoint] x y
+    set parked [odb::dbWire_create $net 1]
+    $parked append $wire
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    $encoder newPath $layer FIXED
+    $encoder addPoint $x $y
+    $encoder end
+    set head [wire_raw $wire]
+    $wire append $parked
+    dict set held [$net getName] [list $head $raw]
   }
+  puts "stepping_b: [dict size $held] nets held, [dict size $free] free over changed cells"
 
   set router_log $dir/reports/route_pass.log
   utl::teeFileBegin $router_log
@@ -368,20 +433,36 @@ if {$phase eq "route"} {
     exit 3
   }
   set violations [drt::detailed_route_num_drvs]
-  set ndr_changed 0
-  dict for {name shapes} $ndr_nets {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL" && [wire_shapes $wire] eq $shapes} continue
-    puts "stepping_b: the router changed the wires of $name"
-    incr ndr_changed
+
+  # held wires put back, and any change to them fails the stage
+  set changed {}
+  dict for {name wires} $held {
+    lassign $wires head raw
+    set net [[block] findNet $name]
+    set wire [$net getWire]
+    set parked [$net getGlobalWire]
+    if {$wire eq "NULL" || $parked eq "NULL" || [wire_raw $wire] ne "$head $raw"} { lappend changed $name }
+    if {$parked eq "NULL"} continue
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [odb::dbWire_create $net]
+    $wire append $parked
+    odb::dbWire_destroy $parked
+    if {[wire_raw $wire] ne $raw && $name ni $changed} { lappend changed $name }
   }
+  foreach name [lrange $changed 0 19] { puts "stepping_b: the router changed the held wires of $name" }
   write_db $dir/routed.odb
   set file [open $dir/reports/stepping_b.figures a]
   puts $file "router_violations $violations"
   puts $file "nets_rerouted_for_access [llength $access_nets]"
-  puts $file "ndr_nets_changed $ndr_changed"
+  puts $file "nets_held [dict size $held]"
+  puts $file "nets_free [dict size $free]"
+  puts $file "held_nets_changed [llength $changed]"
   close $file
   puts "figure: router_violations $violations"
+  if {[llength $changed]} {
+    file rename -force $dir/routed.odb $dir/routed_rejected.odb
+    error "stepping_b: the router changed [llength $changed] held nets"
+  }
   exit
 }
 
@@ -400,52 +481,71 @@ if {$phase eq "swap"} {
   read_extracted $dir/routed.spef
   timing_line "routed, extracted"
 
-  # LVT to SLVT, kept only where hold stays met at both corners
+  # one flavour faster (RVT to LVT, LVT to SLVT), kept only where hold stays met at both corners
+  set faster {R L L SL}
   set swaps {}
   proc try_swap {inst} {
-    global swaps
+    global swaps faster
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[dict exists $swaps $name] || ![regexp {^(.+)_ASAP7_75t_L$} $master -> base]} return
-    if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} return
-    replace_cell $name ${base}_ASAP7_75t_SL
+    if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavour]} { return 0 }
+    set target ${base}_ASAP7_75t_[dict get $faster $flavour]
+    if {[[ord::get_db] findMaster $target] eq "NULL"} { return 0 }
+    replace_cell $name $target
+    if {[[$inst getMaster] getName] ne $target} { return 0 }
     if {[worst_slack -min -corner fast] < 0 || [worst_slack -min -corner slow] < 0} {
       replace_cell $name $master
-      return
+      return 0
     }
-    dict set swaps $name ${base}_ASAP7_75t_SL
+    dict set swaps $name $target
+    return 1
   }
 
   # cells on the paths that miss setup, registers and clock cells aside
-  set cells {}
-  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max 0.0] {
-    foreach point [get_property $end points] {
-      set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
-      if {$iterm eq "" || $iterm eq "NULL"} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-      if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+  proc setup_cells {} {
+    set cells {}
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max 0.0] {
+      foreach point [get_property $end points] {
+        set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+      }
     }
+    return $cells
   }
-  foreach inst $cells { try_swap $inst }
-  timing_line "setup swaps"
+  for {set round 0} {$round < 2 && [worst_slack -max -corner slow] < 0} {incr round} {
+    set kept 0
+    foreach inst [setup_cells] { incr kept [try_swap $inst] }
+    timing_line "setup swaps, round $round, $kept kept"
+    if {!$kept} break
+  }
 
   # drivers of the pins over the slew limit, registers among them
-  report_check_types -max_slew -violators > $dir/reports/swap_slew.rpt
-  set stream [open $dir/reports/swap_slew.rpt]
-  set drivers {}
-  foreach line [split [read $stream] "\n"] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set iterm [lindex [sta::sta_to_db_pin $driver] 0]
-      if {[lsearch -exact $drivers [$iterm getInst]] < 0} { lappend drivers [$iterm getInst] }
+  proc slew_drivers {} {
+    global dir
+    report_check_types -max_slew -violators > $dir/reports/swap_slew.rpt
+    set stream [open $dir/reports/swap_slew.rpt]
+    set drivers {}
+    foreach line [split [read $stream] "\n"] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set iterm [lindex [sta::sta_to_db_pin $driver] 0]
+        if {[lsearch -exact $drivers [$iterm getInst]] < 0} { lappend drivers [$iterm getInst] }
+      }
     }
+    close $stream
+    return $drivers
   }
-  close $stream
-  foreach inst $drivers { try_swap $inst }
-  timing_line "slew swaps"
+  for {set round 0} {$round < 2 && [sta::max_slew_violation_count]} {incr round} {
+    set kept 0
+    foreach inst [slew_drivers] { incr kept [try_swap $inst] }
+    timing_line "slew swaps, round $round, $kept kept"
+    if {!$kept} break
+  }
 
   set stream [open $dir/reports/vt_swaps w]
   dict for {name master} $swaps { puts $stream [list $name $master] }

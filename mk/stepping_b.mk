@@ -21,11 +21,13 @@ endef
 # The route phase exits with 3 when a pin without access stopped the router; it is run again, with
 # that pin's net routed again too, up to STEPB_ROUTE_TRIES times. stepb_route LEVEL, BASE
 STEPB_ROUTE_TRIES ?= 6
+# nets the router may move besides the changed ones: none (all), or those over a changed cell (clear)
+STEPB_HOLD ?= all
 define stepb_route
 	@rm -f $(@D)/reports/access_nets
 	@for try in $$(seq $(STEPB_ROUTE_TRIES)); do \
 	  echo "$(1): stepping_b_route, try $$try"; \
-	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=route STEPB_BASE=$(2) \
+	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=route STEPB_BASE=$(2) STEPB_HOLD=$(STEPB_HOLD) \
 	    $(OPENROAD) flow/stepping_b.tcl > $(dir $(@D))logs/stepping_b_route_$$try.log 2>&1; status=$$?; \
 	  test $$status -eq 3 || break; \
 	done; \

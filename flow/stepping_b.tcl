@@ -326,10 +326,18 @@ if {$phase eq "route"} {
   # which is parked in the net's global wire until the route is done. Without the hold the router
   # tore up SRAM clock nets where a violation touched them and left SRAM 4's write clock open
   # (stepb-part-2, stepb-part-4). Held as special nets instead, they crashed its write-back.
-  # With STEPB_HOLD=clear, nets with M1 or M2 over a new or resized cell stay free for the router
-  # to move, the SRAM clock nets aside.
+  # STEPB_HOLD frees some nets for the router to move, the SRAM clock nets never: those with M1
+  # or M2 over a changed cell (clear), or with M1 to M4 within STEPB_HALO um of one (near). With
+  # every net held, the new nets in the band above the south pins kept 300 violations.
   set hold_mode [expr {[info exists ::env(STEPB_HOLD)] && $::env(STEPB_HOLD) ne "" ? $::env(STEPB_HOLD) : "all"}]
-  if {$hold_mode ni {all clear}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all or clear)" }
+  if {$hold_mode ni {all clear near}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all, clear or near)" }
+  set halo 0
+  set free_layers {M1 M2 V1 V2}
+  if {$hold_mode eq "near"} {
+    set halo [expr {round([expr {[info exists ::env(STEPB_HALO)] && $::env(STEPB_HALO) ne "" ? $::env(STEPB_HALO) : 1.0}] \
+                         * [[block] getDbUnitsPerMicron])}]
+    set free_layers {M1 M2 M3 M4 V1 V2 V3}
+  }
 
   proc wire_raw {wire} {
     set raw {}
@@ -338,17 +346,18 @@ if {$phase eq "route"} {
     return [join $raw]
   }
 
-  # free nets: M1, M2 and their vias over a changed cell
+  # free nets
   set free {}
-  if {$hold_mode eq "clear"} {
+  if {$hold_mode ne "all"} {
     set bin 5000
     set boxes {}
     set stream [open $dir/reports/changed_cells]
     foreach name [split [string trim [read $stream]] "\n"] {
       set box [[[block] findInst $name] getBBox]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} { dict lappend boxes $x,$y $rect }
+      set rect [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      lassign $rect x0 y0 x1 y1
+      for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} { dict lappend boxes $x,$y $rect }
       }
     }
     close $stream
@@ -361,7 +370,7 @@ if {$phase eq "route"} {
       set covers 0
       while {!$covers && [$paths getNextPath $path]} {
         while {!$covers && [$paths getNextShape $item]} {
-          if {[[odb::dbWirePathShape_layer_get $item] getName] ni {M1 M2 V1 V2}} continue
+          if {[llength $free_layers] && [[odb::dbWirePathShape_layer_get $item] getName] ni $free_layers} continue
           set shape [odb::dbWirePathShape_shape_get $item]
           lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
           for {set x [expr {$x0 / $bin}]} {!$covers && $x <= $x1 / $bin} {incr x} {

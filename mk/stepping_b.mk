@@ -21,13 +21,15 @@ endef
 # The route phase exits with 3 when a pin without access stopped the router; it is run again, with
 # that pin's net routed again too, up to STEPB_ROUTE_TRIES times. stepb_route LEVEL, BASE
 STEPB_ROUTE_TRIES ?= 6
-# nets the router may move besides the changed ones: none (all), or those over a changed cell (clear)
-STEPB_HOLD ?= all
+# nets the router may move besides the changed ones: none (all), those with M1 or M2 over a changed
+# cell (clear), or those with M1 to M4 within STEPB_HALO um of one (near)
+STEPB_HOLD ?= near
+STEPB_HALO ?= 1.0
 define stepb_route
 	@rm -f $(@D)/reports/access_nets
 	@for try in $$(seq $(STEPB_ROUTE_TRIES)); do \
 	  echo "$(1): stepping_b_route, try $$try"; \
-	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=route STEPB_BASE=$(2) STEPB_HOLD=$(STEPB_HOLD) \
+	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=route STEPB_BASE=$(2) STEPB_HOLD=$(STEPB_HOLD) STEPB_HALO=$(STEPB_HALO) \
 	    $(OPENROAD) flow/stepping_b.tcl > $(dir $(@D))logs/stepping_b_route_$$try.log 2>&1; status=$$?; \
 	  test $$status -eq 3 || break; \
 	done; \

@@ -297,8 +297,8 @@ if {$phase eq "repair"} {
   exit
 }
 
-# The detailed router takes the repaired database as it stands: the nets that kept their wires are
-# left alone unless a violation touches them, the others are routed from their new guides. Its
+# The detailed router takes the repaired database as it stands: the nets that lost their wires are
+# routed from their new guides, and those that kept them are held or left free (below). Its
 # first pass stops (DRT-1231) where a net that kept its wires ends on a pin with no access point
 # in the window; on the partition that was the D pin of a flop beside new buffers, a net no
 # repair had touched. The stop is caught, that pin's net joins the list whose wires are

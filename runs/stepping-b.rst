@@ -450,3 +450,176 @@ nets with their pins' preferred access points cleared and their wires put back a
 or by leaving their neighbourhood under the SRAM row out of the ECO. The repair phase should
 estimate the new nets again after legalizing them, so that fewer swaps are needed after the
 route. The top's ECO was not run.
+
+Held wires and RVT swaps (stepb-part-6 to stepb-part-8)
+-------------------------------------------------------
+
+The detailed router reads a net as fixed when the first path of its wire has the FIXED type. It
+does not rip up a fixed net where a violation touches it, and its write-back skips the net, so
+the net's wire stands exactly as read. Once any net is fixed, the passes that would rip up every
+net in a window rip up only the nets without wires. The route phase now holds the nets that kept
+their wires in this way. A single-point FIXED path is put ahead of each held net's wire, which is
+parked in the net's global wire meanwhile, and after the route the wire is put back from there.
+Every held wire is then compared with the wire before the route, opcode by opcode, and any
+difference fails the stage (the database is kept as routed_rejected.odb). The 16 SRAM clock nets
+are always held. The others can be left free for the router to move (``STEPB_HOLD`` in
+mk/stepping_b.mk), which the band above the south pins needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, ``STEPB_HOLD``
+     - nets held, free
+     - router violations after passes 5 and 15, and at the end
+   * - stepb-part-6, all
+     - 50,385, 0
+     - 675, 331, stopped after pass 21 (323)
+   * - stepb-part-7, clear (M1 or M2 over a changed cell)
+     - 48,829, 1,555
+     - 525, 81, 71
+   * - stepb-part-8, near (M1 to M4 within 1 um of a changed cell)
+     - 32,591, 17,793
+     - 308, 3, 3
+
+With every net held, the new nets in the band (x 50 to 80 um, y 10 to 40 um, where 151 of the
+577 new cells stand) had no room, and 210 of the 331 violations at pass 15 were shorts.
+Stepb-part-8 is the stage's default (``STEPB_HOLD = near``, ``STEPB_HALO = 1.0``). Its route stopped once in
+its first pass on the scan enable pin of ``u_admit.guaranteed[1][76]`` (DRT-1231, net13621, as in
+stepb-part-4) and took 37 min on the second try, and the whole make 61 min at 4 threads. It left
+3 violations, all spacing to the supply rails at x 76.5 um, where stepb-part-4 left its last one::
+
+    violation type: Metal Spacing
+            srcs: net:_17174_ net:VSS
+            bbox = (76.4850, 18.3430) - (76.5000, 18.3440) on Layer M3
+    violation type: Metal Spacing
+            srcs: net:VSS net:net11020
+            bbox = (76.4850, 20.5030) - (76.5000, 20.5040) on Layer M3
+    violation type: Metal Spacing
+            srcs: net:VDD net:net10833
+            bbox = (76.5800, 20.2320) - (76.6840, 20.2380) on Layer M4
+
+No held wire changed in stepb-part-7 or stepb-part-8, and the SRAM clock nets, SRAM 4's write
+clock among them, are as in the base.
+
+The swap phase now takes a cell one flavour faster, RVT to LVT or LVT to SLVT, in up to two
+rounds for the setup paths and two for the slew drivers, each kept only where hold stays met at
+both corners. In stepb-part-7 it took ``_73971_`` from RVT to LVT, which cleared ``_73972_/B``::
+
+    stepping_b: routed, extracted: setup -13.3 ps, hold 3.4 ps (fast) 17.9 ps (slow), 0 hold endpoints under 0 ps, 14 slew violations, 0 capacitance violations
+    stepping_b: setup swaps, round 0, 95 kept: setup 1.6 ps, hold 3.4 ps (fast) 17.9 ps (slow), 0 hold endpoints under 0 ps, 14 slew violations, 0 capacitance violations
+    stepping_b: slew swaps, round 0, 5 kept: setup 1.6 ps, hold 3.4 ps (fast) 17.9 ps (slow), 0 hold endpoints under 0 ps, 0 slew violations, 0 capacitance violations
+
+In stepb-part-8 the route differs, and one pin is left::
+
+    stepping_b: routed, extracted: setup -11.9 ps, hold 3.3 ps (fast) 17.8 ps (slow), 0 hold endpoints under 0 ps, 8 slew violations, 0 capacitance violations
+    stepping_b: setup swaps, round 0, 80 kept: setup 1.5 ps, hold 3.3 ps (fast) 17.8 ps (slow), 0 hold endpoints under 0 ps, 8 slew violations, 0 capacitance violations
+    stepping_b: slew swaps, round 0, 2 kept: setup 1.5 ps, hold 3.3 ps (fast) 17.8 ps (slow), 0 hold endpoints under 0 ps, 1 slew violations, 0 capacitance violations
+
+``_52412_/A`` reads 101.7 ps at SS. Its net (net11092, free in the route) runs 41 um from its
+driver ``place11093`` (BUFx5) to five loads, and the driver is already SLVT. Taking the buffer
+ahead of it and the launching register to SLVT as well gained 0.2 ps, and all five loads at RVT
+0.8 ps, so no flavour swap reaches this pin. A larger buffer there, or a margin for the free nets
+in the repair phase, is needed.
+
+Sign-off of stepb-part-7 and stepb-part-8
+-----------------------------------------
+
+Both were signed off with the command of ``make signoff-b-part`` run directly, each in its own
+clone (signoff-b-part-6 on stepb-part-7, signoff-b-part-7 on stepb-part-8). In both, SRAM 4's
+write clock is whole and has its parasitics, and equiv, frozen, goals, slack at every corner,
+clocks, macros, gatesim and rtl pass. Stepb-part-7 passes electrical, but its 71 router
+violations read as 28 shorts (lvs), 94 routing rule hits and 4 judged DRC markers (M4.S.1). On
+stepb-part-8, lvs passes with no short and no open, and what is left is::
+
+    OPEN  electrical   fail slew/func/SS: 1 pins over; worst _52412_/A 0.1017 ns (at most 0.1)
+    OPEN  routing      Corner Spacing/M2: _02262_ and net9456 at 100.323 12.015 um
+                       Corner Spacing/M2: _27026_ and net8354 at 59.895 45.189 um
+                       Corner Spacing/M2: net11221 and net19532 at 11.561 27.171 um
+                       Metal Spacing/M5: net12071 and u_queue.g_sram[4].u_sram.read_clk at 55.602 66.083 um
+                       Metal Spacing/M5: net12967 and u_queue.g_sram[4].u_sram.u_write_gate.gated_clk at 56.178 66.636 um
+                       Metal Spacing/M5: net13038 and u_queue.g_sram[4].u_sram.read_clk at 55.494 66.155 um
+                       Metal Spacing/M5: net19461 and u_queue.g_sram[4].u_sram.u_write_gate.gated_clk at 56.124 65.435 um
+                       Metal Spacing/M3: VSS and _17174_ at 76.493 18.343 um
+                       Metal Spacing/M3: VSS and net11020 at 76.493 20.504 um
+                       Metal Spacing/M4: VDD and net10833 at 76.632 20.235 um
+                       Corner Spacing/M4: _18705_ and net19444 at 92.311 17.940 um
+    FAIL  drc          fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (76.63, 20.23) in uster_part, (76.63, 20.24) in uster_part
+
+The four M5 hits lie beside SRAM 4's read and write clocks, where free nets (net12071, net12967,
+net13038) and a new one (net19461) were routed next to the held double-width wires. Sign-off
+holds them to the LEF's spacing for a wire of that width, and the router, which reported none of
+them, does not. Stepb-part-4 had the first two already, and the write clock's trunk was missing
+then. The corner spacing hits were not reported by the router either. The DRC marker is the
+router's M4 violation to VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stepb-part-5, signoff-b-part-5
+     - stepb-part-7, signoff-b-part-6
+     - stepb-part-8, signoff-b-part-7
+   * - nets held, free in the route
+     - none held
+     - 48,829, 1,555
+     - 32,591, 17,793
+   * - router violations
+     - 1
+     - 71
+     - 3
+   * - setup at SS after the swaps
+     - +1.4 ps
+     - +1.6 ps
+     - +1.5 ps
+   * - hold at FF / TT / SS (10 ps uncertainty)
+     - +3.5 / +11.8 / +17.8 ps
+     - +3.4 / +11.5 / +17.9 ps
+     - +3.3 / +11.7 / +17.8 ps
+   * - flavour swaps (to LVT, to SLVT)
+     - 90 (0, 90)
+     - 100 (4, 96)
+     - 82 (3, 79)
+   * - data pins over 100 ps at SS
+     - 1, 101.4 ps
+     - 0
+     - 1, 101.7 ps
+   * - SRAM clock nets open
+     - 1
+     - 0
+     - 0
+   * - shorts, routing rule hits, judged DRC markers
+     - 0, 5, 0
+     - 28, 94, 4
+     - 0, 11, 2
+   * - nets with other wires than the base's
+     - 3,215
+     - 1,542
+     - 2,962
+   * - cells changed
+     - 679
+     - 687
+     - 670
+   * - hold buffers' share
+     - 3.53%
+     - 3.53%
+     - 3.53%
+
+Signoff-b-part-7 gave SIGNOFF FAIL with 23 groups passed. Besides the open rows it failed drc,
+which had no pending row, and lvs and parasitics, whose rows no longer had anything under them.
+The pending list now holds drc, electrical, routing and record for Stepping B.
+
+What failed or went unchecked
+-----------------------------
+
+Stepping B is still not met on the partition. The SRAM clock nets stand as in the base, and the
+RVT to LVT step works, but the route has to keep other nets away from the double-width clock
+wires at the LEF's wide-wire spacing, which the router does not apply to them. Blockages along
+the held clock wires for the route, or holding every net near them, may serve. The last slew pin
+needs a larger driver or a slew margin for the free nets in the repair phase. Neither was tried.
+The route phase's figures (nets held, held wires changed) are overwritten in
+reports/stepping_b.figures by the finish phase's stage report, so they were read from the route
+log. Stepb-part-6 was stopped after pass 21, since it could not converge. ``make signoff-b-part``
+must be given the stage's own ``STEPB_BASE_PART``, or the changed input hash has it build the
+stage again. Run so in stepb-part-7's clone, it was stopped in the route, and it left that run's
+outputs as they were but its route logs overwritten. The hold-buffer share (3.53%) was measured
+with the command of ``make hold-share-part`` on each netlist. The top's ECO was not run.

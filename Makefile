@@ -40,6 +40,8 @@ help:
 	@echo "  make signoff          both levels to GDS, signoff on each, and the own checks below"
 	@echo "  make coverage, scan-shift-part, xcheck-part, check-clock-slew-part, check-targets-part,"
 	@echo "       flat-timing, check-ir-sum (and -top where it applies); NAME-selftest for each"
+	@echo "  make handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels and"
+	@echo "                        steppings under build/handoff (HANDOFF_STEPPINGS, HANDOFF_LEVELS narrow it)"
 	@echo "  make ci               what CI runs: bench, mutants and coverage at both levels, the"
 	@echo "                        partition placed and checked, selftests and sign-off's early runs"
 	@echo "A stage runs again only when the content of its inputs or settings changes."
@@ -263,7 +265,7 @@ bumps-current: $(TOP)/floorplan/floorplan.odb
 SIGNOFF := build/signoff
 SIGNOFF_STEPS := signoff-top scan-shift-part scan-shift-top xcheck-part xcheck-top \
 	check-clock-slew-part check-clock-slew-top check-targets-part check-targets-top check-ir-sum \
-	flat-timing bumps-current coverage
+	flat-timing bumps-current coverage handoff
 
 # The partition's sign-off runs beside the top's layout, which needs only the partition's final
 # views; its output goes to build/signoff_steps/signoff-part.log and is shown once the top is built.

@@ -1,0 +1,347 @@
+Integration
+===========
+
+uster-ets is the priority flow control (802.1Qbb) and enhanced transmission selection (802.1Qaz)
+scheduler of one pipe of the 64-port switch, and the chip carries one block per pipe. The block
+``uster_top`` serves the 32 ports of its pipe in eight hardened partitions ``uster_part`` of four
+ports each, and holds the dequeue path, the release return, the shared pool and the register port
+in the channels and margins around them. It is built in ASAP7 at 850 MHz. Two revisions are
+delivered: the base, and Stepping B, an ECO on the routed base that raises the hold uncertainty
+to 10 ps and lowers the data transition limit to 100 ps, with the clock tree, macros, pins and
+outlines frozen. The behaviour at the ports and the registers is given in the Interface document,
+and the implementation in the Specification.
+
+Outline
+-------
+
+=========  ============================  ========================================================
+level      outline                       contents
+=========  ============================  ========================================================
+partition  161.352 x 101.250 um          eight ``fakeregfile_128x64`` in one row along the north
+                                         edge, signals on M2 to M5, M6 and M7 left to the top
+top        538.272 x 352.080 um, an L    the eight partitions in R0 on three rows, top cells in
+                                         the channels and margins, signals up to M7, supplies on
+                                         M8 and M9
+=========  ============================  ========================================================
+
+The northeast site of the 3 x 3 grid is left out as a notch of 182.6 x 117.9 um from (355.6,
+234.2) um, which holds the pipe's time-sync and management block. No cell, wire or grid shape of
+the block enters it.
+
+====  ===========  ============  ==========
+row   partitions   y origin      x origins
+====  ===========  ============  ==========
+1     P0, P1, P2   15.12 um      15.120, 188.352, 361.584 um
+2     P3, P4, P5   127.44 um     15.120, 188.352, 361.584 um
+3     P6, P7       239.76 um     15.120, 188.352 um
+====  ===========  ============  ==========
+
+Ports
+-----
+
+Every port of the top is on one edge, and its pins alternate between two layers of that edge.
+Vectors are packed with partition ``p`` in slice ``p``, as listed in the Interface document.
+
+=========================  ===================================================  =========  ========  ==========
+edge                       ports                                                inputs     outputs   layers
+=========================  ===================================================  =========  ========  ==========
+west                       ``arr_valid``, ``arr_desc``, ``arr_ready``,          520        352       M4, M6
+                           ``arr_drop_valid``, ``arr_drop_handle``
+south                      ``deq_valid``, ``deq_desc``, ``deq_ready``, ``clk``  9          520       M5, M7
+east, below the notch      ``pfc_rx_*``, ``pfc_tx_*``                           1,112      280       M4, M6
+north                      ``reg_*``, ``mgmt_clk``, ``rst_n``,                  90         69        M5, M7
+                           ``mgmt_rst_n``, ``scan_*``
+=========================  ===================================================  =========  ========  ==========
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delay is the part of the cycle that the chip takes outside the block. Inputs arrive
+that long after the clock edge and outputs are required that long before the next one. Each delay
+counts from the clock at the block's registers, not at the ``clk`` port. The constraints refer
+every port delay to the register clock pin whose arrival is nearest the mean of the level's
+registers, so the chip's registers on the far side of a port must be clocked at that same
+arrival for the budgets to hold. Minimum delays are 0 ps. The block is signed off with a
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The share left inside is the
+estimate of the Specification, Timing budgets.
+
+==============================  ========  =====  ==============  ============
+ports                           clock     edge   external        left inside
+==============================  ========  =====  ==============  ============
+``arr_valid``, ``arr_desc``     clk       west   500 ps          about 610 ps
+``arr_ready``, ``arr_drop_*``   clk       west   500 ps          about 610 ps
+``deq_ready``                   clk       south  590 ps          about 520 ps
+``deq_valid``, ``deq_desc``     clk       south  590 ps          about 520 ps
+``pfc_rx_*``                    clk       east   420 ps          about 690 ps
+``pfc_tx_*``                    clk       east   530 ps          about 580 ps
+``reg_*``                       mgmt_clk  north  4.0 ns          about 5.7 ns
+``scan_*``, func mode           both      north  100 ps
+``scan_*``, shift mode          both      north  5.0 ns
+==============================  ========  =====  ==============  ============
+
+In functional mode ``scan_out`` is not checked for setup, because its value is used only in shift
+mode, which times it at the 10 ns shift period. ``scan_in[35]`` and ``scan_out[35]`` are on
+``mgmt_clk`` and the other scan ports on ``clk``. The resets have no input delay. Their wire delay
+is bounded to 1.176 ns from the port, with no hold check.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition is instantiated only by the top. Its 511 pins (305 inputs, 206 outputs) lie on the
+south edge on M3 and M5, from west to east in the order of the data flow. Every input is
+registered at its pin and every output comes from a flip-flop. Every port except ``clk`` has an
+external delay of 588 ps, half the cycle, because the top's register on the far side is one
+buffered hop away, over at most about 450 um of wire. It is signed off with the same driver and
+load as the top.
+
+Clocks
+------
+
+==========  ===========================================  ============  ==========
+clock       port                                         func          shift
+==========  ===========================================  ============  ==========
+clk         top south edge, about 202 um from the west   1.176 ns      10 ns
+            edge, between the dequeue pins of the first
+            and second partition columns
+mgmt_clk    top north edge, at about x 202 um, above     10 ns         10 ns
+            the register bridge
+clk         partition south edge, 82.5 um from its       1.176 ns      10 ns
+            west edge
+==========  ===========================================  ============  ==========
+
+``clk`` and ``mgmt_clk`` are asynchronous. The register bridge crosses between them through
+two-flop synchronizers, and the paths between the domains are bounded to 1.176 ns of wire delay
+with no hold check. Both modes are timed with 35 ps of setup and 5 ps of hold uncertainty
+(10 ps in Stepping B) and 5% on-chip variation, with setup at SS (0.63 V, 100 C) and hold at SS
+and FF. Transitions are limited to 150 ps on data nets (100 ps in Stepping B) and 80 ps on clock
+nets.
+
+The chip delivers ``clk`` to one pin of the top, and the top's tree drives the eight partition
+clock pins from it, each ahead of the top's registers by the clock tree path of its partition's
+timing view.
+
+==================  =============  ===================================================  ====================
+tree                planned at SS  measured                                             run
+==================  =============  ===================================================  ====================
+partition, clk      about 260 ps   240.6 ps mean and 257.6 ps at most at SS, 147.7 ps   make-part-2
+                                   at most at FF, skew 43.4 ps at SS
+top, clk            about 500 ps   707.4 ps at SS, skew 140.0 ps                        own-checks-top-3
+top, clk, tree      about 500 ps   479.9 ps mean and 579.4 ps at most at SS             make-top-1
+stage
+top, mgmt_clk       not planned    247.9 ps, skew 42.4 ps                               own-checks-top-3
+==================  =============  ===================================================  ====================
+
+The top's figures come from vt-top-1, a layout of an earlier flow, and from make-top-1's tree
+stage. The insertion delay of a routed top of the current flow is not yet measured.
+
+Resets
+------
+
+``rst_n`` and ``mgmt_rst_n`` are active low. They are asserted asynchronously and released
+synchronously inside, ``rst_n`` through a reset synchronizer on each clock and ``mgmt_rst_n``
+through one on ``mgmt_clk``. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
+``mgmt_rst_n`` for at least 4 ``mgmt_clk`` cycles. Either can be asserted alone. ``arr_ready``
+rises 7 ``clk`` cycles after ``rst_n`` rises, within the 12 that the Interface document allows.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS at 0.7 V nominal.
+
+=========  ===============================================================================
+level      supply pins
+=========  ===============================================================================
+partition  the M5 straps, 0.12 um wide and 0.072 um apart in pairs every 5.4 um, which cross
+           the SRAMs and join their M4 supply stripes
+top        the M9 straps, 2 um wide every 10 um, 0.4 um between VDD and VSS, over the whole L
+           except the notch
+=========  ===============================================================================
+
+Under M9 the top draws 0.6 um M8 straps every 4.8 um, with via stacks from M8 down onto the
+partitions' M5 straps. All of a partition's current, about 41 mA, passes through the M8 straps
+and stacks above it.
+
+The top's IR analysis assumes 16 um bumps on rows 50 um apart from y 25 um. Along a row each
+rail's bumps are 40 um apart, VDD from x 12.94 um and VSS from x 30.54 um, which gives 88 VDD and
+83 VSS bumps on the L and none over the notch. Each bump feeds every M9 strap of its rail under
+its pad at five points 4 um apart. ``make bumps`` writes these sources from the floorplan, and
+sign-off fails when the floorplan no longer gives the same ones. The Specification estimates
+about 12 mA per VDD bump.
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add.
+Both analyses assume 1.2 mW for each SRAM, so every IR figure is an estimate.
+
+=========  ======  ==========================================================  ==============
+level      share   measured                                                    run
+=========  ======  ==========================================================  ==============
+partition  1%      0.21% on VDD, 0.18% on VSS, fed at its M5 supply pins       signoff-part-9
+top        2%      4.20% on VSS and 4.04% on VDD with M8 1.6 um every 20 um    top-power-1
+top        2%      1.74% on VSS and 1.72% on VDD with the current grid,        m8w
+                   built again on the same routed layout
+both       3%      no sum from one run yet
+=========  ======  ==========================================================  ==============
+
+Sign-off's power run gives the partition 28.0 mW (signoff-part-9) and the top 263.1 mW in all,
+each partition counted with the 28.71 mW of its own run of that time (top-power-1). Both rest on
+the SRAM's typical model and are estimates.
+
+Scan
+----
+
+Every flip-flop except the synchronizers' is a scan flip-flop, and the clock gates open on
+``scan_en``. Shift runs at 100 MHz on both clocks with ``scan_en`` high. The chains invert between
+cells, so ``scan_out`` gives the shifted-in stream, possibly inverted, after the chain's length.
+
+==========================  =========================  ========  ====================================
+chains                      ``scan_in``, ``scan_out``  clock     length
+==========================  =========================  ========  ====================================
+partition ``p``, four       ``4p`` to ``4p+3``         clk       1,974 or 1,975 flip-flops
+top                         32 to 34                   clk       about 1,996 flip-flops each
+                                                                 (top-place-2)
+top                         35                         mgmt_clk  86 flip-flops (top-place-2)
+==========================  =========================  ========  ====================================
+
+The flow stitches the chains by location, and at the top again after the clock tree, leaf net by
+leaf net, keeping their ports, clocks and lengths. A partition chain shifts in about 19.8 us. The
+scan shift simulation passes on the partition's 4 chains (own-checks-part-4) and on the top's 36
+(own-checks-top-3, on vt-top-1).
+
+Views
+-----
+
+``make handoff`` writes the views of each level and stepping under
+``build/handoff/STEPPING/LEVEL``, where STEPPING is ``base`` or ``stepping_b``. The base views
+come from the final stage (``build/LEVEL/final``) and Stepping B's from its own stage
+(``build/LEVEL/stepping_b``), as built. The target never runs those stages. When an input is
+missing it fails and names the make target that builds it, and a Stepping B level that has not
+been built fails the same way. ``HANDOFF_STEPPINGS`` and ``HANDOFF_LEVELS`` narrow what is
+written, for example ``make handoff HANDOFF_STEPPINGS=base``. ``make signoff`` runs it as its last
+step.
+
+=================================  ===================================================================
+file                               contents
+=================================  ===================================================================
+``LEVEL.gds``                      the stage's layout, with the kit's cells and, at the top, the
+                                   partitions' layout merged in (the SRAM cells are empty)
+``LEVEL.lef``                      abstract, the partition's as its stage writes it and the top's
+                                   written from its routed database
+``LEVEL_slow.lib``,                timing model at SS, TT and FF, each written in a session of its
+``LEVEL_typical.lib``,             own from the extracted layout and the functional constraints,
+``LEVEL_fast.lib``                 with no driving cell on any input
+``LEVEL.v``                        final netlist, without fill
+``LEVEL.spef``                     parasitics extracted from the routed layout
+``LEVEL.func.sdc``,                each mode's constraints as sign-off reads them, written out flat
+``LEVEL.shift.sdc``
+``LEVEL.odb``                      routed database with fill
+``SHA256SUMS``                     checksums of the files above
+=================================  ===================================================================
+
+The GDS, netlist, parasitics, database and the partition's abstract are copies of the stage's
+files. The Liberty views, the constraints and the top's abstract are written by the target.
+
+Note that the kit's extraction rules hold a single RC corner, so one SPEF serves all three
+corners. No RC-best or RC-worst parasitics exist for either level.
+
+The Liberty views carry no driving cell because the chip's own drivers stand at the ports, and a
+driving cell in the constraints would be counted into every arc of its port. They differ in this
+from the views that the flow writes for its own use, from which the top is built and signed off,
+and which keep the ``BUFx4_ASAP7_75t_R`` driver on the partition's data inputs. The views model
+the functional mode only. The SRAM has a typical model only, which the flow reads at every corner
+with a 10% derate, so every arc through an SRAM in the slow and fast views is an estimate.
+
+The flat constraints need the level's netlist, because each port delay refers to a register clock
+pin inside the level, picked at the mean clock arrival of the extracted layout. The top's views are
+written over the partitions' views of the same stepping, so the top's timing model covers no path
+inside a partition beyond what the partition's own view models.
+
+=======================================  ====================================================
+target                                   builds
+=======================================  ====================================================
+``make final-part``, ``make final-top``  the base layout of each level, and the partition's
+                                         abstract and timing views for the top's flow
+``make stepping-b-part``,                Stepping B's layout of each level, and the
+``make stepping-b-top``                  partition's abstract and timing views
+``make handoff``                         the views above, from the layouts as built
+``make signoff``                         both base levels to GDS, sign-off on each, the
+                                         project's own checks and the views
+``make signoff-b-part``,                 sign-off of Stepping B
+``make signoff-b-top``
+=======================================  ====================================================
+
+Known limits
+------------
+
+The partition passes sign-off (signoff-part-9, SIGNOFF PASS) with setup +10.4 ps at SS and hold
++11.6 ps at FF. Its setup rests on the SRAM's typical model and is an estimate. The top does not
+pass. Its layout of record, vt-top-1 (commit 504ceb3), was built by an earlier flow over an
+earlier partition, and every top figure below comes from it unless another run is named. No
+figure below has been measured on a routed top of the current flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - limit
+     - figure
+     - source
+   * - top hold at FF
+     - -24.6 ps on 220 of 15,605 endpoints, met at SS and TT
+     - signoff-top-6
+   * - top port registers' skew
+     - 80.4 ps at SS on 16 of 2,811 port registers, against 58.8 ps
+     - signoff-top-6
+   * - top clock slew at TT
+     - 88.5 ps on 20 of 6,614 register clock pins, against 60 ps
+     - signoff-top-6
+   * - top clock tree
+     - clk skew 140.0 ps and insertion 707.4 ps at SS, against 60 ps and about 500 ps, 46 clock
+       pins over 80 ps at SS
+     - own-checks-top-3
+   * - top data transition
+     - 215 pins over 150 ps at SS
+     - signoff-top-6
+   * - top routing and LVS
+     - 24 rule hits with 4 shorts in the router's result, most in the channel between partitions
+       1 and 4, and 3 shorts in LVS
+     - signoff-top-4
+   * - top DRC
+     - 8 rules beyond a stock block's, most M6 wider than 640 nm (843 markers)
+     - signoff-top-4
+   * - top IR drop
+     - 4.20% against 2%, and 1.74% with the current grid built again on the same layout
+     - top-power-1, m8w
+   * - flat timing across both levels
+     - hold -24.6 ps at FF and -0.5 ps at SS, up to 18.8 ps worse than either level alone
+     - flat-timing-3
+   * - levels
+     - vt-top-1 was signed off over the partition vt-part-1, not over the partition of record
+       (make-part-2)
+     - signoff-top-6
+   * - top on the current flow
+     - setup +28.5 ps, hold -5.1 ps and 56 data pins over 150 ps on the global route's
+       parasitics, before detailed routing
+     - leaf3
+   * - cell counts
+     - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at
+       the top against 14,000
+     - make-part-2, top6
+   * - Stepping B, partition
+     - one data pin at 101.7 ps against 100 ps, 11 routing rule hits and 2 M4 spacing markers
+     - stepb-part-8, signoff-b-part-7
+   * - Stepping B, top
+     - not run, so its views cannot be built
+     - Stepping B ECO record
+   * - SRAM timing
+     - typical model only, derated by 10% at every corner, so every figure through the SRAM
+       is an estimate
+     - Specification, Memories
+   * - parasitics
+     - one RC corner in the kit's extraction rules
+     - the kit
+   * - pause after a PFC record
+     - up to 10 descriptors of a paused priority leave a partition after the record, the limit
+       of the Interface document, with no margin
+     - Specification, Latency budgets
+   * - release FIFO depth
+     - 4, the least that keeps one dequeue per cycle (0.5 at depth 2)
+     - release-depths

@@ -189,4 +189,5 @@ Verilator, GNU make, Python 3, and OpenROAD Flow Scripts' ASAP7 platform at `$FL
 | mk/ | make fragments of the own checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, design review |
+| doc/integration.rst | integration notes: ports and budgets, clocks, power and bumps, scan, the hand-off views (`make handoff`) and known limits |
 | runs/ | run table, run records, layout pictures, and signoff.csv, the recorded sign-off figures written by `signoff run --record` |

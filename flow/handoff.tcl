@@ -1,7 +1,6 @@
 source flow/common.tcl
 
-# Views for the integrator, written from a level's finished database, one view a session. The
-# session only reads the build: what it writes goes to HANDOFF_DIR.
+# one view a session, into HANDOFF_DIR
 set stepping $::env(HANDOFF_STEPPING)
 set view $::env(HANDOFF_VIEW)
 set dest $::env(HANDOFF_DIR)
@@ -39,8 +38,8 @@ proc read_without_drivers {file} {
   if {$failed} { error $message }
 }
 
-# Liberty, one corner a session: with several corners loaded every view gets the slow corner's
-# clock-to-output
+# Liberty, one corner a session, since with several corners loaded every view gets the slow
+# corner's clock-to-output
 if {$view eq "liberty"} {
   set corner $::env(CORNER)
   load_kit $corner
@@ -67,7 +66,7 @@ if {$view eq "sdc"} {
   exit
 }
 
-# abstract of a level that the flow does not write one for
+# the top's abstract, which the flow does not write
 if {$view eq "lef"} {
   load_kit
   read_db $odb

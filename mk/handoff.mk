@@ -51,7 +51,7 @@ $(HANDOFF)/$(1)/$(2)/$(2).v: $(call handoff_input,$(3)/$(4).v) | handoff-inputs-
 $(HANDOFF)/$(1)/$(2)/$(2).spef: $(call handoff_input,$(3)/$(4).spef) | handoff-inputs-$(1)-$(2)
 	@mkdir -p $$(@D) && cp $(3)/$(4).spef $$@
 
-# The partition's abstract is the stage's own; the top has none, so it is written here.
+# The partition's abstract is the stage's own. The top has none, so it is written here.
 ifeq ($(2),uster_part)
 $(HANDOFF)/$(1)/$(2)/$(2).lef: $(call handoff_input,$(3)/$(2).lef) | handoff-inputs-$(1)-$(2)
 	@mkdir -p $$(@D) && cp $(3)/$(2).lef $$@

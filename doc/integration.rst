@@ -291,7 +291,7 @@ figure below has been measured on a routed top of the current flow.
      - 80.4 ps at SS on 16 of 2,811 port registers, against 58.8 ps
      - signoff-top-6
    * - top clock slew at TT
-     - 88.5 ps on 20 of 6,614 register clock pins, against 60 ps
+     - 88.5 ps on 20 of 6,614 clock pins, against 60 ps
      - signoff-top-6
    * - top clock tree
      - clk skew 140.0 ps and insertion 707.4 ps at SS, against 60 ps and about 500 ps, 46 clock

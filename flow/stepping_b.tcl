@@ -417,6 +417,32 @@ if {$phase eq "route"} {
   }
   puts "stepping_b: [dict size $held] nets held, [dict size $free] free over changed cells"
 
+  # The router reads a wire of a non-default rule at the layer's own width, so it spaces its
+  # neighbours as from a narrow wire (M5 spacing to SRAM 4's clocks in stepb-part-8). Each wide
+  # segment is covered by a blockage, for the route only, that reaches the extra spacing the width
+  # needs. The held nets are FIXED, so their own wires under it are not checked.
+  set blockages {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set layer [odb::dbWirePathShape_layer_get $item]
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} continue
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set extra [expr {[$layer getSpacing $width 0] - [$layer getSpacing [$layer getWidth] 0]}]
+        if {$width <= [$layer getWidth] || $extra <= 0} continue
+        lappend blockages [odb::dbObstruction_create [block] $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+          [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
+      }
+    }
+  }
+  puts "stepping_b: [llength $blockages] blockages along wide wires"
+
   set router_log $dir/reports/route_pass.log
   utl::teeFileBegin $router_log
   set failed [catch {
@@ -442,6 +468,7 @@ if {$phase eq "route"} {
     exit 3
   }
   set violations [drt::detailed_route_num_drvs]
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
   # held wires put back, and any change to them fails the stage
   set changed {}
@@ -466,6 +493,7 @@ if {$phase eq "route"} {
   puts $file "nets_held [dict size $held]"
   puts $file "nets_free [dict size $free]"
   puts $file "held_nets_changed [llength $changed]"
+  puts $file "route_blockages [llength $blockages]"
   close $file
   puts "figure: router_violations $violations"
   if {[llength $changed]} {
@@ -618,12 +646,23 @@ if {$phase eq "finish"} {
   read_extracted $dir/stepping_b.spef
   timing_line "after the ECO, extracted"
 
+  # The stage report writes the figures file afresh, so the repair, route and swap phases'
+  # figures are read first and written back after it.
+  set earlier {}
+  set stream [open $dir/reports/stepping_b.figures]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[llength $line] == 2} { dict set earlier {*}$line }
+  }
+  close $stream
   lassign [hold_buffer_area] hold_count hold_area
+  dict set earlier final_hold_buffers $hold_count
+  dict set earlier final_hold_buffer_pct [format %.2f [expr {100.0 * $hold_area / [logic_area]}]]
+  set figures [report_stage stepping_b none]
   set file [open $dir/reports/stepping_b.figures a]
-  puts $file "final_hold_buffers $hold_count"
-  puts $file "final_hold_buffer_pct [format %.2f [expr {100.0 * $hold_area / [logic_area]}]]"
+  dict for {key value} $earlier {
+    if {![dict exists $figures $key]} { puts $file "$key $value" }
+  }
   close $file
-  report_stage stepping_b none
   report_clock_tree stepping_b
   exit
 }

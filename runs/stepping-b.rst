@@ -623,3 +623,118 @@ must be given the stage's own ``STEPB_BASE_PART``, or the changed input hash has
 stage again. Run so in stepb-part-7's clone, it was stopped in the route, and it left that run's
 outputs as they were but its route logs overwritten. The hold-buffer share (3.53%) was measured
 with the command of ``make hold-share-part`` on each netlist. The top's ECO was not run.
+
+Wide-wire blockages and a slew margin for the free nets (stepb-part-9)
+----------------------------------------------------------------------
+
+The detailed router reads each path of a routed net at the layer's own width and ignores the
+rule that the path names. To it, the held double-width M5 wires of the SRAM clock nets are 24 nm
+wide, so it keeps 24 nm beside them, where the M5 spacing table asks 72 nm from a wire wider than
+25 nm. The route phase now covers each wide segment of a net with a non-default rule by a routing
+blockage, grown on every side by the extra spacing its width needs (48 nm on M5), and removes the
+blockages before the database is written. The held clock wires under them are FIXED, so the
+router does not check them against the blockages. The partition has 10 such segments (the eight
+write clocks' M5 trunks, SRAM 4's read clock and a second M5 piece of SRAM 0's write clock). The
+nets' M3 segments are 36 nm wide, which the M3 rules still treat as narrow.
+
+The route's figures (nets held and free, held wires changed, router violations, blockages) are now
+kept in reports/stepping_b.figures. The finish phase reads the file before the stage report
+rewrites it and appends the earlier lines after the report's own.
+
+Stepb-part-9 (``make stepping-b-part`` in its clean clone, at 4 threads) also carried two trials
+that are not kept in the stage:
+
+- The repair phase repaired every net that the route would route again or leave free (18,522
+  with ``STEPB_HOLD=near``) to a 10% slew margin, with every other net dont_touch, after the usual
+  5% rounds. On stepb-part-8, ``_52412_/A`` had read 93.9 ps on the base's extraction and
+  107.0 ps on the routed one with its driver at LVT, so the 5% margin had left it alone. The
+  trial took 424 buffers in 278 nets. A 15% margin took 925 and broke the change budget (1,546
+  against 1,504).
+- A touchup phase after the route checked the routed layout with the router's checker on two
+  gcell grids, kept the 56 markers found on both, and freed their nets and every held net within
+  1 um of them (714 nets) for a second route. It was stopped in its second pass (66 violations
+  after the first) for lack of time, and the swap, finish and view phases were run by hand on the
+  route's database.
+
+The route stopped once on net13621 (DRT-1231), as before, and took 55 min on its second try::
+
+    stepping_b: 26611 nets held, 23483 free over changed cells
+    stepping_b: 10 blockages along wide wires
+    14256, 2923, 2370, 1078, 628, 473, 357, 282, 220, 220, 147, 142, 84, 76, 37, 30, 30, 164, 45, 32, 32, 21, 21, 21, 107, 56, 56
+    stepping_b: routed, extracted: setup -20.6 ps, hold 1.1 ps (fast) 11.4 ps (slow), 0 hold endpoints under 0 ps, 9 slew violations, 0 capacitance violations
+    stepping_b: slew swaps, round 1, 1 kept: setup 0.7 ps, hold 1.1 ps (fast) 11.4 ps (slow), 0 hold endpoints under 0 ps, 4 slew violations, 0 capacitance violations
+
+Sign-off (signoff-b-part-8, ``--only routing,electrical,slack,lvs,parasitics,goals,frozen,equiv``)
+finds no M5 spacing hit beside the clock wires and no corner spacing hit, and its 56 routing rule
+hits are the router's own 56. Equiv, frozen, slack at every corner and parasitics pass::
+
+    OPEN  electrical   fail slew/func/SS: 4 pins over; worst _54084_/C1 0.1006 ns (at most 0.1), _54080_/B 0.1006 ns (at most 0.1)
+    OPEN  routing      fail rules/Short/M2: 11 in ...: _01998_ and _02251_ at 76.500 21.177 um, _08636_ and net8875 at 66.015 20.331 um, ...
+    FAIL  lvs          fail shorts: 11 shorts: VDD to net11493 to net19989 to net8559, _18307_ to net19631, net10833 to net8747, ...
+
+The margin did not pay. Its buffers raised the free nets from 17,793 to 23,483, and the router
+left 56 violations against 3, all beside the supply stripes at x 54.8, 65.7 and 76.5 um between
+y 16 and 27 um (14 shorts, 30 end-of-line, 10 spacing, 2 cut spacing). After the swaps 4 data pins
+were still over 100 ps (worst ``_54084_/C1`` at 100.6 ps) against 1, and setup needed 131 swaps
+against 82.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stepb-part-8, signoff-b-part-7
+     - stepb-part-9, signoff-b-part-8
+   * - cells changed (sign-off's count, with the swaps)
+     - 670
+     - 1,144
+   * - nets held, free in the route
+     - 32,591, 17,793
+     - 26,611, 23,483
+   * - router violations
+     - 3
+     - 56
+   * - routing rule hits (M5 beside the clock wires, corner spacing)
+     - 11 (4, 4)
+     - 56 (0, 0)
+   * - shorts
+     - 0
+     - 11
+   * - setup at SS after the swaps
+     - +1.5 ps
+     - +0.7 ps
+   * - hold at FF / TT / SS (10 ps uncertainty)
+     - +3.3 / +11.7 / +17.8 ps
+     - +1.1 / +5.8 / +11.4 ps
+   * - flavour swaps
+     - 82
+     - 131
+   * - data pins over 100 ps at SS
+     - 1, 101.7 ps
+     - 4, 100.6 ps
+   * - hold buffers' share
+     - 3.53%
+     - 3.51%
+
+The violations at the stripes have one cause. Each via stack from the M2 rails to an M5 stripe
+lands on M3 with a pad 90 nm wide (VIA23_1_3_36_36, under a DRCFILL patch of the base of the same
+size), which leaves 15 nm to the next M3 track where 18 nm are needed. Near the stack that track
+can't cross a rail, and the M4 track beside the rail passes 6 nm from the stack's M4 pads. A free
+net that the router moves onto them stays there through its last passes (stepb-part-8's 3
+violations at x 76.5 um, and the DRC markers at (76.63, 20.23) um). The stripes and their vias
+belong to the frozen base, so the stage can only keep nets off those tracks.
+
+The four corner spacing hits of stepb-part-8 each lie between a held net and a net the router
+routed, and no pass of that route reported them. The router's checker, run on stepb-part-8's
+routed database, finds them with the held nets FIXED as well as with them routed, so their cause
+lies in the router's passes and was not found. Stepb-part-9 has none.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping B is still not met on the partition. The stage as committed has the blockages and the
+kept figures but neither trial, and it has not been run as a whole. The last slew pin needs a larger driver, or a margin for the
+long free nets only. The stripes' M3 and M4 tracks need keeping clear of free nets in the route.
+Signoff-b-part-8 ran only the groups named above, so drc, clocks, rtl, gatesim and the rest were
+not run on stepb-part-9, and goals erred for lack of the placement check's die area, as in
+signoff-b-part-1. The hold-buffer share (3.51%, 3,616 buffers) was measured with the command of
+``make hold-share-part``. The top's ECO was not run.

@@ -672,3 +672,55 @@ left the global route's -28.4 ps. The hold misses are PFC inputs into their firs
 23 pins are behind ``BUFx24`` repeaters, which the halfway buffer did not help. None of these is
 in the flow: the routed top of make-signoff-1 (leaf3's flow) shows first what the detailed route
 and the threshold-voltage ECO leave.
+
+make-signoff-1: the whole flow by make from a clean clone
+----------------------------------------------------------
+
+``make THREADS=8 signoff`` ran in the clean clone of commit 22d14d9 in which make-part-3 had built
+the partition (the partition's stages were up to date, so it started at its sign-off and the
+top's synthesis). The partition's sign-off, run beside the top's stages, says SIGNOFF PASS with
+28 groups (signoff-part-10, the same layout as signoff-part-9). The top's global route stage
+gave leaf3's figures to the tenth of a picosecond (setup +28.5 ps, hold -5.1 ps, worst clock pin
+62.0 ps at SS, 56 data pins over 150 ps, no overflow).
+
+The detailed route took 2 h 41 min at 8 threads and ended with 22 violations after its passes 0
+to 20 (29,990 after the first; grid3 in scratch 1,098 after the sixth; top-route-4 24). Passes 13
+to 20 took about an hour while the count went from 53 to 22, and five of them worked on a single
+thread (their cpu time equal to their elapsed time, up to 22 minutes):
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+pass   0       1       2       3       4       5       8       11      14      20
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+count  29,990  10,788  9,624   3,036   1,774   1,217   480     101     46      22
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Every one of the 22 lies at the notch's south edge (y 234.225 um) or under it: 16 spacing hits on
+M5, M6 and M7 at y 231.6 to 234.2 um from x 368 to 520 um, most against the notch's obstruction,
+and 6 shorts on M2 and M4 at x 367.7 to 379.0 um, y 231.5 to 233.9 um, three of them to VDD or
+VSS. The notch starts in the middle of the channel above partition 5, so between that
+partition's top edge (y 228.7 um) and the notch there are 5.5 um of rows, and the PFC pins of
+the east edge reach y 233.6 um, so their registers and the east-west wires along that side of the
+die share the strip. The same strip holds most of the data slew left after the route: the
+threshold-voltage ECO starts from 66 data pins over 150 ps at SS on the extracted layout and
+leaves 42, the worst ``part_rx_time[973]/SI`` at 313.9 ps and ``part_rx_enable[58]/QN`` at
+312.4 ps, behind registers whose nets the global route took round through M6 over partition 5.
+
+The router's late passes also met a second kind of spot, cleared by pass 20: 10 x 9 um of the
+channel between rows 0 and 1 at x 498 to 508 um held about 120 cells, among them 20 ``BUFx12f``
+pads of clock drops and 22 hold buffers. The tree has 1,167 drop pads and 352 tap pads, all
+``BUFx12f``, each put at its drop's point and legalized around it.
+
+===================================  =================  =====================
+figure (extracted, flow's reports)   routed             threshold-voltage ECO
+===================================  =================  =====================
+setup WNS at SS                      +18.0 ps           +14.6 ps
+hold WNS at FF                       -25.5 ps           -9.6 ps
+hold at SS                           -5.6 ps            +10.3 ps
+endpoints under 15 ps of hold        411                122
+data pins over 150 ps at SS          66                 42
+cells swapped                        0                  744
+===================================  =================  =====================
+
+The hold misses left are PFC inputs into their first registers (``pfc_rx_time[984]`` -9.6 ps,
+``pfc_rx_enable[58]``, ``pfc_rx_time[962]``) and one arrival input. The final stage, the top's
+sign-off and the own checks of this run were still going when this was written.

@@ -34,24 +34,22 @@ SRAM row along the north edge from the west corner, pins on the south edge) is i
   SRAM row now starts at the west edge, the SRAM clock jogs on M4 keep the default width, and the
   bands along the pins and under the SRAM row are held to 50% and 45% cells during placement.
 - Top: its layout of record is still vt-top-1 of commit 504ceb3 (signoff-top-6), built stage by
-  stage over the old partition. Built by make over make-part-2's views (make-top-1), it reached
-  its detailed route, which was stopped. Hold repair at the top now uses the kit's delay cells,
-  and the register clock's port sits among its registers: in trial hb2 (stage by stage to the
-  route stage) the tree stage needs 3,833 hold buffers (7,854 in make-top-1), 5.14% of the cell
-  area at the route stage against Stepping B's 8%, and no clock pin is over 80 ps. The global
-  router closes M6 over the partitions in every gcell row that
-  holds a pad of the M5 to M8 via stacks, and with M8 straps every 2.4 um it took the top's
-  east-west wires far round through the channels (route stage -203.5 ps in hb2). With the straps
-  every 4.8 um (trial grid3, the flow of this commit, stage by stage to the route stage) setup
-  at the route stage is -20.9 ps on one endpoint, 49 data pins are over 150 ps (493 in hb2) and
-  12 clock pins over 80 ps (86.5 ps); IR reads 1.74% on vt-top-1's layout rebuilt with these
-  straps ([runs/top-route.rst](runs/top-route.rst), [runs/top-ir.rst](runs/top-ir.rst)). Its
-  detailed route, in the same scratch folder, had 1,098 violations after pass 5 (top-route-4:
-  2,492) and had not ended when this was written; it is not a layout of record.
+  stage over an older partition. `make THREADS=8 signoff` now runs in a clean clone of commit
+  22d14d9 (make-signoff-1). In it the partition's sign-off says SIGNOFF PASS again
+  (signoff-part-10) and the top ran by make through its detailed route and threshold-voltage
+  ECO: the router left 22 violations after 20 passes, all at the notch's south edge, and on the
+  flow's extraction setup is +14.6 ps, hold -9.6 ps at FF on PFC inputs and 42 data pins are over
+  150 ps. Its final stage, the top's sign-off and the own checks had not finished when this was
+  written. The clock leaves of the top's tree are now split and moved to their registers, which
+  keeps every clock pin at or under 62.0 ps at SS and 55.5 ps at TT on the global route (84.4 ps
+  at TT before, trial grid3), and M8 straps every 4.8 um leave M6 over the partitions to the
+  east-west wires ([runs/top-route.rst](runs/top-route.rst)). What the route leaves sits in the
+  5.5 um strip between partition 5 and the notch, where the PFC pins' registers and the wires
+  along the east side share the rows.
 
-`make signoff` has still not run whole in one call: the partition's part of it now takes about
-an hour to the views and 20 minutes of sign-off, and the top's stages ran by make to its detailed
-route (make-top-1) without a finished layout yet.
+`make signoff` has not yet finished in one call: make-signoff-1 started from a clone whose
+partition make-part-3 had built in a previous call (70 minutes, byte for byte make-part-2's
+layout and views), and its top's detailed route alone took 2 h 41 min at 8 threads.
 
 - Top (signoff-top-6 on vt-top-1): 19 groups pass, among them equiv, rtl, bench, gatesim,
   crossings, mutants, coverage, corners, grid, macros, sdc and goals (850.3 M descriptors/s each
@@ -85,7 +83,7 @@ so paths through the SRAM are estimates, and from the own checks on that layout
 | hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.6 ps (15 endpoints under the 15 ps margin at the final stage); top -24.6 ps on 220 endpoints (-39.6 ps on 548 before the ECO) | signoff-part-9, make-part-2, signoff-top-6 |
 | register clock | 100 MHz, asynchronous | constrained; bridge crossing bounded by set_max_delay | early-1 |
 | port budgets | arrivals 500 ps, dequeues 590, PFC in 420, PFC out 530, register port 4.0 ns | in the SDC; sign-off's early sdc check passes | early-1 |
-| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: no data pin over 150 ps (worst 131.8 ps at SS), every clock tree pin at or under 69.5 ps at SS, 63.7 at TT and 60.5 at FF, register clock pins at most 38.9 ps at TT against sign-off's 60; top: 215 data pins over 150 ps at SS (337 before the ECO), 46 clock pins over 80 ps at SS (worst 161.6 ps) | signoff-part-9, own-checks-part-4, signoff-top-6, own-checks-top-3 |
+| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: no data pin over 150 ps (worst 131.8 ps at SS), every clock tree pin at or under 69.5 ps at SS, 63.7 at TT and 60.5 at FF, register clock pins at most 38.9 ps at TT against sign-off's 60; top: 215 data pins over 150 ps at SS (337 before the ECO), 46 clock pins over 80 ps at SS (worst 161.6 ps); current flow, not yet through sign-off: 42 data pins over 150 ps on the flow's extraction, every clock pin at or under 62.0 ps at SS and 55.5 ps at TT on the global route | signoff-part-9, own-checks-part-4, signoff-top-6, own-checks-top-3, make-signoff-1 |
 | Vt mix | SLVT at most 25% of cells | partition 4.5% of 50,148 cells; top 9.3% of 50,874 (after the ECO; 8.8% before) | own-checks-part-4, vt-top-1 |
 | partition outline | 1.6:1 at 52% starting utilization | core 160.272 x 100.170 um (1.600), fixed at its RTL-freeze size; 52.6% at the start for the current netlist; die 16,337 um2 against the goal of 16,400 | make-part-2, signoff-part-9 |
 | routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean; top routed on M2-M7: 24 router violations, 4 shorts, most in the channel between partitions 1 and 4 | make-part-2, signoff-part-9, top-route-4, signoff-top-4 |
@@ -124,12 +122,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   buffers, in the kit's delay cells, mostly for the spread inside gated register banks whose
   far halves get extra leaf buffers, and for input ports
   ([runs/top-clock-trials.rst](runs/top-clock-trials.rst));
-- the top's setup on the current netlist and grid: -20.9 ps on the global route's parasitics
-  over make-part-2's views, on ``deq_ready[4]`` into a clock gate (grid3; -329.0 ps in
-  make-top-1 and -203.5 ps in hb2 with M8 every 2.4 um), and 12 clock pins of dequeue lane 6
-  at 86.5 ps ([runs/top-route.rst](runs/top-route.rst));
-- the busiest stretch of channel, between partitions 1 and 4 (x 260 to 340 um, y 116 to 127 um),
-  which held most of top-route-4's 24 router violations (4 shorts) and DRC markers;
+- the top on the current flow (make-signoff-1, flow's extraction after the threshold-voltage
+  ECO): hold -9.6 ps at FF on PFC inputs into their first registers, 42 data pins over 150 ps,
+  and the router's 22 violations (6 shorts), all in the 5.5 um strip between partition 5 and
+  the notch's south edge; the tree's 1,519 clock pad buffers (``BUFx12f``) are legalized in piles
+  at their drop points, one of which the router cleared only in its last passes
+  ([runs/top-route.rst](runs/top-route.rst));
 - the top's IR drop (4.20% on vt-top-1 against 2%) and so the IR sum; the current grid (1.74%
   when built again on vt-top-1) has not been through a routed top;
 - flat timing across the hierarchy failed on vt-part-1 and vt-top-1 (flat hold -24.6 ps at FF
@@ -137,9 +135,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the ECO that adds cells at the top has not run to a routed result ([runs/top-eco.rst](runs/top-eco.rst));
 - the threshold-voltage ECO stage of the top as committed differs from the one of 504ceb3 that
   made vt-top-1; its clock phase needs a guard on the port registers' spread (trial vt9);
-- `make signoff` has not run whole in one call from a clean checkout. The partition's part of it
-  now takes about 66 minutes to its views and about 20 of sign-off; the top's stages ran to the
-  detailed route (make-top-1), which had not ended when this was written.
+- `make signoff` has not finished in one call from a clean checkout: make-signoff-1 started
+  from a partition that a previous make call had built, and its top's stages after the
+  threshold-voltage ECO were still running when this was written.
 
 ## Building and testing
 

@@ -734,7 +734,9 @@ What failed or went unchecked
 Stepping B is still not met on the partition. The stage as committed has the blockages and the
 kept figures but neither trial, and it has not been run as a whole. The last slew pin needs a larger driver, or a margin for the
 long free nets only. The stripes' M3 and M4 tracks need keeping clear of free nets in the route.
-Signoff-b-part-8 ran only the groups named above, so drc, clocks, rtl, gatesim and the rest were
-not run on stepb-part-9, and goals erred for lack of the placement check's die area, as in
-signoff-b-part-1. The hold-buffer share (3.51%, 3,616 buffers) was measured with the command of
+Signoff-b-part-9 (``--only placement,goals,drc``) passes placement and finds 2 M4.S.2 markers
+at (54.64, 26.22) um, at the router's M4 violation between ``_11067_`` and net19804. In each of
+the two runs goals erred for lack of the other's figure (die area, cells changed), as in
+signoff-b-part-1, and the change itself (1,144) is under the 1,531 allowed. Clocks, rtl, gatesim
+and the other groups were not run on stepb-part-9. The hold-buffer share (3.51%, 3,616 buffers) was measured with the command of
 ``make hold-share-part``. The top's ECO was not run.

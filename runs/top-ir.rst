@@ -86,3 +86,22 @@ The flow takes m8w's grid, half of n6's straps and stacks, for 0.5 points of dro
 the top's 2%, and with the partition's 0.21% within 3% per rail. The thin straps of m8n read less
 but closed as many router rows. Like n6, these figures come from grids built over a routed
 layout, not from a top routed over them.
+
+The grid in a routed top
+------------------------
+
+make-signoff-1 is the first top routed over m8w's grid (M8 0.6 um every 4.8 um). Its sign-off
+run (signoff-top-7, in make-signoff-1's build) had written the power and IR logs when this was
+read, before the run ended:
+
+======  =======  ==========================  =====================
+rail    drop     worst voltage (0.70 V)      top limit, sum limit
+======  =======  ==========================  =====================
+VDD     2.29%    0.684 V (16.0 mV)           2%, 3%
+VSS     1.99%    13.9 mV above ground        2%, 3%
+======  =======  ==========================  =====================
+
+The total power is 255 mW, the eight partitions' 28 mW each included. m8w's 1.72% and 1.74%, built
+over vt-top-1's layout, are 0.57 and 0.25 points under these. VDD is over the top's 2% by 0.29
+points; with the partition's 0.21% and 0.18% the sum of the two levels comes to 2.50% and 2.17%,
+under 3%, but the project's sum check has not run on it yet.

@@ -88,7 +88,7 @@ so paths through the SRAM are estimates, and from the own checks on that layout
 | partition outline | 1.6:1 at 52% starting utilization | core 160.272 x 100.170 um (1.600), fixed at its RTL-freeze size; 52.6% at the start for the current netlist; die 16,337 um2 against the goal of 16,400 | make-part-2, signoff-part-9 |
 | routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean; top routed on M2-M7: 24 router violations, 4 shorts, most in the channel between partitions 1 and 4 | make-part-2, signoff-part-9, top-route-4, signoff-top-4 |
 | channels | at most 12 um | 11.88 um between columns, 11.07 um between rows in the routed top (the floorplan rounds the partitions' pitch down); 12.31 and 13.23 um in top-route-2 | own-checks-top-2, own-checks-top-1 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% VDD, 0.18% VSS (fed over its M5 pins); top 4.20% VSS and 4.04% VDD on vt-top-1, and 1.74% VSS and 1.72% VDD with the current grid built again on that layout; no sum under 3% from one run yet | signoff-part-9, top-power-1, IR trial m8w |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% VDD, 0.18% VSS (fed over its M5 pins); top 4.20% VSS and 4.04% VDD on vt-top-1; on the first top routed over the current grid 2.29% VDD and 1.99% VSS (1.72% and 1.74% with that grid built again on vt-top-1's layout), which with the partition's would sum to 2.50% and 2.17%, though the own sum check has not run on it | signoff-part-9, top-power-1, signoff-top-7, IR trial m8w |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
 | size | about 23,000 cells per partition, 14,000 at the top (the specification's estimate); the plan derives 40,500 and 17,100 from the flip-flops each unit needs | 42,345 per partition and 17,251 at the top (synthesis, mapped without ABC's AIG rewriting; 40,483 and 17,105 before); 50,148 placed in the partition, about 50,000 at the top | make-part-2, top6, vt-top-1 |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-9, mutants-3 |
@@ -128,8 +128,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   the notch's south edge; the tree's 1,519 clock pad buffers (``BUFx12f``) are legalized in piles
   at their drop points, one of which the router cleared only in its last passes
   ([runs/top-route.rst](runs/top-route.rst));
-- the top's IR drop (4.20% on vt-top-1 against 2%) and so the IR sum; the current grid (1.74%
-  when built again on vt-top-1) has not been through a routed top;
+- the top's IR drop: 2.29% on VDD against 2% on the first top routed over the current grid
+  (signoff-top-7, 4.20% on vt-top-1), and the IR sum, whose own check has not run on it;
 - flat timing across the hierarchy failed on vt-part-1 and vt-top-1 (flat hold -24.6 ps at FF
   and -0.5 ps at SS, flat-timing-3);
 - the ECO that adds cells at the top has not run to a routed result ([runs/top-eco.rst](runs/top-eco.rst));

@@ -722,5 +722,6 @@ cells swapped                        0                  744
 ===================================  =================  =====================
 
 The hold misses left are PFC inputs into their first registers (``pfc_rx_time[984]`` -9.6 ps,
-``pfc_rx_enable[58]``, ``pfc_rx_time[962]``) and one arrival input. The final stage, the top's
+``pfc_rx_enable[58]``, ``pfc_rx_time[962]``) and one arrival input. The final stage's layout is
+in runs/uster_top_signoff1.png (flow/image.tcl at 700 pixels on its final database). The top's
 sign-off and the own checks of this run were still going when this was written.

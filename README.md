@@ -11,13 +11,14 @@ into a dynamic threshold and decodes the register port. The specification is
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top](runs/uster_top_route4.png)
+![routed top](runs/uster_top_signoff1.png)
 
-The routed top (run top-route-4, picture by flow/image.tcl in the final stage): the eight
-partitions in an L around the empty notch, M6 (blue) along the channels and M7 (pink) across the
-partitions; the middle row's lower channel carries the most M6. Top-route-2's is in
-[runs/uster_top_final.png](runs/uster_top_final.png). The routed partition of record (make-part-2,
-SRAM row along the north edge from the west corner, pins on the south edge) is in
+The routed top of make-signoff-1 (commit 22d14d9, final stage, picture by flow/image.tcl): the
+eight partitions in an L around the empty notch, M6 (blue) along the channels and over the
+partitions, M7 (pink) across them. The strip between partition 5 and the notch is half a channel
+high, and it holds every router violation left in that run. top-route-4's picture is in
+[runs/uster_top_route4.png](runs/uster_top_route4.png). The routed partition of record
+(make-part-2, SRAM row along the north edge from the west corner, pins on the south edge) is in
 [runs/uster_part_final.png](runs/uster_part_final.png).
 
 **Status: not signed off.** The partition passes sign-off; the top does not.

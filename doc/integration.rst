@@ -24,8 +24,8 @@ top        538.272 x 352.080 um, an L    the eight partitions in R0 on three row
                                          M8 and M9
 =========  ============================  ========================================================
 
-The northeast site of the 3 x 3 grid is left out as a notch of 182.6 x 117.9 um from (355.6,
-234.2) um, which holds the pipe's time-sync and management block. No cell, wire or grid shape of
+The northeast site of the 3 x 3 grid is left out as a notch of 182.6 x 112.5 um from (355.6,
+239.6) um, which holds the pipe's time-sync and management block. No cell, wire or grid shape of
 the block enters it.
 
 ====  ===========  ============  ==========

@@ -745,9 +745,12 @@ The sites follow the hardened partition's outline of 161.352 x 101.250 um. They 
 173.232 um and 112.32 um, the partition plus a 12 um channel rounded down to the grid of the rows
 and the partitions' straps, so the channels are 11.88 um between columns and 11.07 um between
 rows. With margins of 15 um on the west, south and east edges for the edge registers and 10 um on
-the north edge, the die is 538.272 x 352.080 um. The notch starts in the middle of the channels
-next to the missing site, at (355.6, 234.2) um, so it measures 182.6 x 117.9 um, 11.4% of the
-box. No cell, wire or grid shape may enter the notch, so it is covered by placement and routing
+the north edge, the die is 538.272 x 352.080 um. The notch starts in the middle of the column
+channel west of the missing site and at the north row's south edge, at (355.6, 239.6) um, so it
+measures 182.6 x 112.5 um, 10.8% of the box, and the L covers 168,978 um2. The row channel above
+partition 5 keeps its whole width for the PFC pins' registers and wires. With the notch's south
+edge in the middle of that channel, a strip 5.5 um high held them beside the notch's
+obstruction, and every router violation of make-signoff-1 lay there (runs/top-route.rst). No cell, wire or grid shape may enter the notch, so it is covered by placement and routing
 blockages on every layer.
 
 P0 to P2 face their pins to the dequeue margin, P3 to P5 and P6 to P7 to the channels below
@@ -787,8 +790,8 @@ east, below the notch    1,112   280      1,392  PFC records and requests
 total                    1,731   1,221    2,952
 =======================  ======  =======  =====  ============================================
 
-The east edge is the densest, 1,392 pins on the 233 um below the notch, one per 0.167 um. Its
-pins alternate between M4 and M6, so they stand 0.335 um apart on each. The west pins use M4 and M6, the north and south pins M5 and M7.
+The east edge is the densest, 1,392 pins on the 238 um below the notch, one per 0.171 um. Its
+pins alternate between M4 and M6, so they stand 0.342 um apart on each. The west pins use M4 and M6, the north and south pins M5 and M7.
 
 Power grid
 ----------

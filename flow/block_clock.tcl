@@ -129,6 +129,7 @@ proc clock_gates_on {clock} {
 proc repair_clock_leaves {roots master max_um {long_master ""}} {
   if {$long_master eq ""} { set long_master $master }
   set added 0
+  set near_added 0
   set nets $roots
   set seen {}
   while {[llength $nets]} {
@@ -153,12 +154,17 @@ proc repair_clock_leaves {roots master max_um {long_master ""}} {
     if {$driver eq ""} continue
     lassign [$driver getAvgXY] ok dx dy
     set groups [dict create]
+    set near_pins {}
     foreach iterm $loads {
       lassign [$iterm getAvgXY] ok x y
-      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $max_um} continue
+      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $max_um} {
+        lappend near_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        continue
+      }
       set side [expr {abs($x - $dx) > abs($y - $dy) ? ($x > $dx ? "east" : "west") : ($y > $dy ? "north" : "south")}]
       dict lappend groups $side $iterm
     }
+    set deepest {}
     dict for {side members} $groups {
       set sx 0.0
       set sy 0.0
@@ -204,9 +210,24 @@ proc repair_clock_leaves {roots master max_um {long_master ""}} {
         set driver [get_pins -of_objects $net -filter "direction == output"]
         set pins [get_pins "[get_full_name [get_cells -of_objects $driver]]/A"]
       }
+      if {[llength $masters] > [llength $deepest]} { set deepest $masters }
       incr added
     }
+    # The near loads get as many buffers beside the driver as the deepest far chain, so that the
+    # net's registers keep one arrival. Without them a far chain put its registers about 60 ps
+    # after the rest of their bank, and port skew came to 86 ps at SS (make-signoff-1, 58.8 allowed).
+    if {[llength $deepest] && [llength $near_pins]} {
+      set pins $near_pins
+      foreach cell $deepest {
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkbuf_leaf_near \
+          -net_name clknet_leaf_near -location [list [um $dx] [um $dy]]
+        set net [get_nets -of_objects [lindex $pins 0]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set pins [get_pins "[get_full_name [get_cells -of_objects $driver]]/A"]
+      }
+      incr near_added
+    }
   }
-  puts "clock leaves: $added buffers for loads more than $max_um um from their driver"
+  puts "clock leaves: $added buffers for loads more than $max_um um from their driver, $near_added nets' near loads delayed to match"
   return $added
 }

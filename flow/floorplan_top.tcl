@@ -44,9 +44,12 @@ foreach inst $parts {
   $inst setPlacementStatus FIRM
 }
 
-# the notch runs from the middle of the channels beside it to the die's northeast corner
+# The notch runs from the middle of the column channel beside it and from the north row's south
+# edge to the die's northeast corner. With its south edge in the middle of the row channel, the
+# PFC pins' registers and wires shared a strip 5.5 um high above partition 5 with the notch's
+# obstruction, where all 22 router violations of make-signoff-1 lay.
 set notch_x [expr {$origin_x + 2 * $step_x - ($step_x - $part_width) / 2}]
-set notch_y [expr {$origin_y + 2 * $step_y - ($step_y - $part_height) / 2}]
+set notch_y [expr {$origin_y + 2 * $step_y}]
 # Its south edge moves down to the middle of a row. On a row's edge it cut the top rail of the
 # row below, which then had no via to the grid (PSM-0069) with partitions of 100.98 um.
 set row_height [um [[[lindex [[block] getRows] 0] getSite] getHeight]]

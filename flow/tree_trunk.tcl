@@ -300,7 +300,7 @@ proc trunk_sources {} {
 }
 
 proc trunk_drop_build {name} {
-  global trunk_drops trunk_buffer trunk_stage_um trunk_pad_um trunk_graph trunk_round
+  global trunk_drops trunk_buffer trunk_pad_buffer trunk_stage_um trunk_pad_um trunk_graph trunk_round
   set drop [dict get $trunk_drops $name]
   set master [dict get $drop master]
   set stage_um [dict get $drop stage_um]
@@ -333,7 +333,8 @@ proc trunk_drop_build {name} {
       set along [expr {$length - [dbu [expr {($stages + $pads - $i + 1) * $trunk_pad_um}]]}]
     }
     lassign [trunk_point $path [expr {max(0, $along)}]] x y
-    set buffer [trunk_new_buffer [expr {$i <= $stages ? $master : $trunk_buffer}] "${tag}_$i" $x $y]
+    set cell [expr {$i <= $stages ? $master : ($i < $stages + $pads ? $trunk_pad_buffer : $trunk_buffer)}]
+    set buffer [trunk_new_buffer $cell "${tag}_$i" $x $y]
     [$buffer findITerm A] connect $from
     set from [trunk_new_net "${tag}_net_$i"]
     [$buffer findITerm Y] connect $from
@@ -452,6 +453,10 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_stage_ps 22.0
 set trunk_pad_ps 13.0
 set trunk_pad_um 3.0
+# A pad drives only the next pad, so it is small. The 1,519 pads of make-signoff-1 were all
+# BUFx12f, and their piles at the drops along the south margin set the top's worst VDD drop
+# (2.29% at a drop's pads at (269.7, 3.5) um, 2% allowed). The last pad drives the tap or the pin.
+set trunk_pad_buffer BUFx4f_ASAP7_75t_SL
 set trunk_tolerance_ps 4.0
 set trunk_gate_master ICGx4_ASAP7_75t_R
 set trunk_block_buffer BUFx16f_ASAP7_75t_SL
@@ -485,7 +490,7 @@ proc trunk_build_stages {k} {
 }
 
 proc trunk_build_pads {k} {
-  global trunk_last trunk_pads trunk_pad_bufs trunk_paths trunk_taps_nets trunk_buffer trunk_pad_um
+  global trunk_last trunk_pads trunk_pad_bufs trunk_paths trunk_taps_nets trunk_buffer trunk_pad_buffer trunk_pad_um
   global trunk_round
   set last [[dict get $trunk_last $k] findITerm Y]
   if {[$last getNet] ne "NULL"} { $last disconnect }
@@ -507,7 +512,8 @@ proc trunk_build_pads {k} {
     set net [trunk_new_net "clkbuf_trunk_${k}_${trunk_round}_net_$i"]
     $driver connect $net
     lassign [trunk_point $path [expr {max(0, $length - [dbu [expr {($pads - $i) * $trunk_pad_um}]])}]] x y
-    set buffer [trunk_new_buffer $trunk_buffer "clkbuf_trunk_${k}_${trunk_round}_pad_$i" $x $y]
+    set cell [expr {$i < $pads - 1 ? $trunk_pad_buffer : $trunk_buffer}]
+    set buffer [trunk_new_buffer $cell "clkbuf_trunk_${k}_${trunk_round}_pad_$i" $x $y]
     [$buffer findITerm A] connect $net
     set driver [$buffer findITerm Y]
     lappend buffers $buffer

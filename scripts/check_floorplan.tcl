@@ -311,9 +311,11 @@ if {$top eq "uster_part"} {
   }
   verdict $layout_ok "P0 P1 P2 south, P3 P4 P5 middle, P6 P7 north"
 
-  # the notch: northeast of the channels' middles, empty of cells, rows, wires and grid
+  # the notch: east of the column channel's middle and north of the middle of the row below the
+  # north row's south edge, empty of cells, rows, wires and grid
   set nx [expr {([[dict get $boxes 7] xMax] + [[dict get $boxes 5] xMin]) / 2}]
-  set ny [expr {([[dict get $boxes 5] yMax] + [[dict get $boxes 7] yMin]) / 2}]
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set ny [expr {[$core yMin] + int((floor(double([[dict get $boxes 7] yMin] - [$core yMin]) / $row_height - 0.5) + 0.5) * $row_height)}]
   set in_notch 0
   foreach inst [[block] getInsts] {
     if {[overlaps [$inst getBBox] $nx $ny [$die xMax] [$die yMax]]} { incr in_notch }

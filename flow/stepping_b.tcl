@@ -195,12 +195,97 @@ if {$phase eq "repair"} {
   }
 
   set put_back 0
+
+  # At the top most pins over the limit are the loads of two-pin repeater nets, 70 to 100 um
+  # across the partitions, and a buffer on each would break the change budget. Their drivers are
+  # first taken a flavour faster, then a size up, up to the first master that brings every load
+  # under the limit with the margin; repair_design buffers what that leaves.
+  if {[info exists partition]} {
+    set slew_target [expr {100.0 * (1.0 - $stepb_slew_margin_pct / 100.0)}]
+    set flavour_order {R L SL}
+    set size_order {
+      BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+      INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    }
+    proc load_slew {loads} {
+      set worst 0.0
+      foreach pin $loads { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+      return $worst
+    }
+    set upsized {}
+    for {set round 0} {$round < 2} {incr round} {
+      report_check_types -max_slew -violators > $dir/reports/repair_slew.rpt
+      set stream [open $dir/reports/repair_slew.rpt]
+      set drivers {}
+      foreach line [split [read $stream] "\n"] {
+        if {![string match *VIOLATED* $line] || [string first / [lindex $line 0]] < 0} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+        if {$pin eq ""} { set pin [sta::find_pin [lindex $line 0]] }
+        if {$pin eq "NULL"} continue
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [[lindex [sta::sta_to_db_pin $driver] 0] getInst]
+        if {![dict exists $drivers $inst]} { dict set drivers $inst [get_pins -of_objects $net -filter "direction == input"] }
+      }
+      close $stream
+      set kept 0
+      dict for {inst loads} $drivers {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} continue
+        set sizes [dict get $size_order $kind]
+        set fixed 0
+        foreach candidate [lrange $sizes [lsearch $sizes $kind$size] end] {
+          set first [expr {$candidate eq "$kind$size" ? [lsearch $flavour_order $flavour] + 1 : [lsearch $flavour_order $flavour]}]
+          foreach faster [lrange $flavour_order $first end] {
+            replace_cell $name ${candidate}_ASAP7_75t_$faster
+            if {[load_slew $loads] <= $slew_target} { set fixed 1; break }
+          }
+          if {$fixed} break
+        }
+        if {!$fixed} { replace_cell $name $master; continue }
+        dict set upsized $name 1
+        incr kept
+      }
+      timing_line "repeaters upsized, round $round, $kept kept"
+      if {!$kept} break
+    }
+    set undone [put_back_unfitting]
+    incr put_back $undone
+    puts "stepping_b: [dict size $upsized] drivers upsized, $undone of them put back where they did not fit"
+
+    # The resizer stops (RSZ-3006) rather than buffer a net in front of a dont_touch cell, and a
+    # repeater put back is one. The nets into such cells are made dont_touch for the repairs, so
+    # they keep the slew they have, and are counted.
+    set kept_inputs {}
+    proc protect_kept_inputs {} {
+      global kept_inputs
+      foreach inst [[block] getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+          $net setDoNotTouch 1
+          dict set kept_inputs [$net getName] 1
+        }
+      }
+    }
+    protect_kept_inputs
+
+    # replace_cell outside the resizer leaves nets marked for estimation, which repair_design
+    # refuses (EST-0104), so the parasitics are taken again
+    estimate_parasitics -placement
+    read_extracted $dir/base.spef
+  }
+
   for {set round 0} {$round < $stepb_resize_rounds} {incr round} {
     repair_design -slew_margin $stepb_slew_margin_pct
     timing_line "data slew repaired, round $round"
     set undone [put_back_unfitting]
     incr put_back $undone
     puts "stepping_b: round $round: $undone resized cells put back where they did not fit"
+    if {[info exists partition]} { protect_kept_inputs }
     if {!$undone} break
   }
   # The new nets are timed on placement estimates, so setup is repaired with a margin for their
@@ -260,6 +345,25 @@ if {$phase eq "repair"} {
     resizes_put_back $put_back base_hold_buffers $base_hold_count hold_buffers $hold_count \
     hold_buffer_area_um2 [format %.2f $hold_area] logic_area_um2 [format %.2f $area] \
     hold_buffer_pct [format %.2f [expr {100.0 * $hold_area / $area}]]]
+
+  # At the top a cell that only changed flavour keeps its layout (flow/vt_eco.tcl), so its nets
+  # keep their wires and its neighbours stay held in the route.
+  if {[info exists partition]} {
+    set flavour_swaps 0
+    dict for {name flag} $changed_cells {
+      if {![dict exists $cells_before $name]} continue
+      lassign [dict get $cells_before $name] master x y orient
+      set inst [[block] findInst $name]
+      set now [[$inst getMaster] getName]
+      if {$master eq $now || [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} continue
+      if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $now {}]} continue
+      dict unset changed_cells $name
+      incr flavour_swaps
+    }
+    dict set figures flavour_swaps $flavour_swaps
+    foreach name [dict keys $kept_inputs] { [[block] findNet $name] setDoNotTouch 0 }
+    dict set figures nets_into_kept_cells [dict size $kept_inputs]
+  }
 
   # Only nets whose pins changed, or that reach a new or resized cell, lose their wires. A kept
   # wire that covers a new cell's access point is left to the router, which moves it locally.
@@ -568,7 +672,10 @@ if {$phase eq "swap"} {
     set drivers {}
     foreach line [split [read $stream] "\n"] {
       if {![string match *VIOLATED* $line]} continue
-      set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      # a partition's pin at the top is found only by its full name
+      if {$pin eq ""} { set pin [sta::find_pin [lindex $line 0]] }
+      if {$pin eq "NULL"} continue
       foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set iterm [lindex [sta::sta_to_db_pin $driver] 0]
         if {[lsearch -exact $drivers [$iterm getInst]] < 0} { lappend drivers [$iterm getInst] }

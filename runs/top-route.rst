@@ -725,3 +725,53 @@ The hold misses left are PFC inputs into their first registers (``pfc_rx_time[98
 ``pfc_rx_enable[58]``, ``pfc_rx_time[962]``) and one arrival input. The final stage's layout is
 in runs/uster_top_signoff1.png (flow/image.tcl at 700 pixels on its final database). The top's
 sign-off and the own checks of this run were still going when this was written.
+
+A whole channel under the notch, and the port registers' clock (notch1)
+-------------------------------------------------------------------------
+
+Make-signoff-1's sign-off (signoff-top-7) reads port skew over the limit at every corner::
+
+    fail port_skew/func/SS/clk: 0.08607 ns (at most 0.0588), deq_desc[304]$_DFF_P_/CLK at 0.5651, mean 0.479; 32 of 2808 port registers over
+
+On its global route (the flow's RC at SS) the port registers spread from 44 ps before to 70 ps
+after their mean, and the late ones all sit behind the tree's far chains
+(``repair_clock_leaves`` in flow/block_clock.tcl). The west margin's ``arr_drop_handle``
+registers (x 8 to 55 um, y 234 to 238 um) hang on tap 9 through two ``clkbuf_leaf_far`` buffers
+61 um apart, which take the clock from 476.6 ps at the tap's buffer to 567.2 ps at the leaf, and
+the registers of dequeue lanes that placement put in the channel at y 119 um hang on their clock
+gate in the south margin through a chain of 105 um over partition 1. The taps' and gates' pads
+balance a bank's mean, so each chain leaves its registers about 60 ps after the rest of the bank,
+and the bank's near registers early.
+
+Trial notch1 changes three things on make-signoff-1's netlist and partition, from the floorplan
+to the global route, at 8 threads:
+
+* the notch's south edge moves from the middle of the row channel above partition 5 (y 234.2 um)
+  to the north row's south edge (y 239.6 um), so that the PFC pins' registers and the wires
+  along that side no longer share a 5.5 um strip with the notch's obstruction, where all 22 of
+  make-signoff-1's router violations and most of its data slew lay. The L grows by 986 um2 to
+  168,978 um2 (190,000 allowed);
+* a clock net that gets a far chain gives its near loads as many buffers beside the driver
+  (11 nets);
+* the tree's pads, except the last of each chain, are ``BUFx4f`` instead of ``BUFx12f``, since a
+  pad drives only the next one. Make-signoff-1's 1,519 pads were all ``BUFx12f`` and its worst
+  VDD drop lay at a drop's pads in the south margin.
+
+=============================================  ====================  ==============
+figure (route stage, global route's RC)        make-signoff-1        notch1
+=============================================  ====================  ==============
+overflowed gcells                              0                     0
+setup WNS at SS                                +28.5 ps              -4.8 ps
+hold WNS at FF                                 -5.1 ps               -7.9 ps
+port registers from their mean at SS           -44 to +70 ps         -32 to +32 ps
+data pins over 150 ps at SS                    56                    2
+worst register clock pin at TT                 55.5 ps               46.2 ps
+clock buffers                                  2,577                 2,391
+hold buffers at the tree stage                 3,770                 3,445
+top's cell area                                7,796.9 um2           7,542.3 um2
+=============================================  ====================  ==============
+
+The setup miss is one clock gate's enable (``_23899_/ENA``), the next worst path has +32.4 ps,
+and the hold misses are two PFC inputs (``part_rx_enable[59]`` -7.9 ps, ``part_rx_time[927]``
+-1.9 ps), both of kinds that the threshold-voltage ECO trims. The changes were committed
+(69f1c9e) and the whole flow started by make from them (make-signoff-2).

@@ -101,6 +101,24 @@ proc logic_area {} {
 if {$phase eq "repair"} {
   load_kit
   read_db $base_odb
+
+  # The base's database keeps the base partition's abstract, whose obstructions differ from the
+  # Stepping B partition's, and sign-off's macros check compares the two. The partitions are put
+  # on the Stepping B abstract, read as a library of its own name since the base's is taken.
+  if {[info exists partition]} {
+    set library ${partition}_stepping_b
+    file copy -force [lindex $macro_lefs 0] $dir/$library.lef
+    read_lef $dir/$library.lef
+    set abstract [[[ord::get_db] findLib $library] findMaster $partition]
+    set base_library [[[lindex [macro_insts $partition] 0] getMaster] getLib]
+    set swapped 0
+    foreach inst [macro_insts $partition] {
+      if {![$inst swapMaster $abstract]} { error "stepping_b: [$inst getName] does not take the Stepping B abstract" }
+      incr swapped
+    }
+    puts "stepping_b: $swapped partitions on the Stepping B abstract"
+  }
+
   set ::clock_tree_built 1
   puts "stepping_b: [rename_nets_apart] nets renamed apart from instances of the same name"
   read_constraints $sdc
@@ -392,6 +410,9 @@ if {$phase eq "repair"} {
   foreach name [dict keys $changed_cells] { puts $file $name }
   close $file
   dict for {key value} $figures { puts "figure: $key $value" }
+
+  # the base's abstract, no longer placed, is dropped, so that the partition's name finds one master
+  if {[info exists partition]} { odb::dbLib_destroy $base_library }
   write_db $dir/repaired.odb
 
   set changes [expr {$added + $resized + $moved + $removed}]

@@ -89,7 +89,7 @@ foreach net [[block] getNets] {
   }
 }
 
-# loads of a net, through the buffers that repair has put into it
+# loads of a net, through the buffers and hold buffers that repair has put into it
 proc loads_through_buffers {net} {
   set found {}
   set nets [list $net]
@@ -101,7 +101,7 @@ proc loads_through_buffers {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend nets $next }
       } else {

@@ -723,8 +723,33 @@ cells swapped                        0                  744
 
 The hold misses left are PFC inputs into their first registers (``pfc_rx_time[984]`` -9.6 ps,
 ``pfc_rx_enable[58]``, ``pfc_rx_time[962]``) and one arrival input. The final stage's layout is
-in runs/uster_top_signoff1.png (flow/image.tcl at 700 pixels on its final database). The top's
-sign-off and the own checks of this run were still going when this was written.
+in runs/uster_top_signoff1.png (flow/image.tcl at 700 pixels on its final database).
+
+The top's sign-off (signoff-top-7) was cut short by the end of a session after its routing
+group, and drc, mutants and levels were run again on the same layout with ``--only`` in a folder
+of their own. Nineteen groups pass, among them equiv, rtl, bench, gatesim, mutants, coverage,
+crossings, placement, power, parasitics, corners, grid and macros, and levels now passes, since
+the partition under the top passes its own sign-off. Clock slew passes at every corner. Open:
+
+=============  =================================================================================
+group          make-signoff-1 at sign-off
+=============  =================================================================================
+slack          hold -9.2 ps at FF on 5 PFC inputs (``pfc_rx_time[984]``), setup met
+clocks         port skew 86.1 ps at SS on 32 of 2,808 port registers (58.8 allowed)
+electrical     42 data pins over 150 ps at SS (worst ``part_rx_time[973]/SI``, 313.9 ps)
+routing        22 rule hits, all in the strip beside the notch
+lvs            4 shorts, at the router's shorts in that strip
+drc            M4.AUX.3 (2 markers in that strip) and M5.W.3 (2 at (365.48, 193.0) um)
+ir             VDD 2.29% at a clock drop's pads in the south margin, VSS 1.99% (2% allowed)
+=============  =================================================================================
+
+The own checks on the same layout (own-checks-top-4): the scan shift of all 36 chains and the
+four-state reset check pass. The top's clock slew check fails on 2 pins, the second stages of
+the drops to partitions 6 and 7 at 88.3 and 84.5 ps at TT against 80 ps, on stage wires of 84 um.
+The targets check fails on clk skew (143.3 ps at SS) and insertion (605.0 ps at SS). The
+final-stage floorplan check lost the top's chains at the first hold buffer in a scan path, and now
+traces through hold buffers. Flat timing fails on hold at FF, and the IR sum could not run
+without the sign-off's report.
 
 A whole channel under the notch, and the port registers' clock (notch1)
 -------------------------------------------------------------------------

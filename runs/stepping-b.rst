@@ -740,3 +740,201 @@ the two runs goals erred for lack of the other's figure (die area, cells changed
 signoff-b-part-1, and the change itself (1,144) is under the 1,531 allowed. Clocks, rtl, gatesim
 and the other groups were not run on stepb-part-9. The hold-buffer share (3.51%, 3,616 buffers) was measured with the command of
 ``make hold-share-part``. The top's ECO was not run.
+
+Stepping B on the top
+---------------------
+
+Run stepb-top-1 is the first run of the top's stage. It ran on the top of make-signoff-1 (commit
+22d14d9), the only top routed on the current flow, in a scratch build of its own. That top is not
+the top of record, so the figures below describe the stage, not a delivered layout. The
+partitions' views were those of stepb-part-2, whose base make-part-2 is byte for byte the
+make-part-3 under make-signoff-1's top. The stage was started at 4 threads by::
+
+    make THREADS=4 STEPB_BASE_TOP=<make-signoff-1's top> \
+      -o build/uster_part/stepping_b/uster_part_slow.lib stepping-b-top
+
+Without ``-o``, make builds the partition's stage again first, because flow/stepping_b.tcl is
+among its hashed inputs and has changed since those views were written.
+
+The base under the Stepping B constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the flow's extraction::
+
+    stepping_b: base, extracted: setup 14.6 ps, hold -14.6 ps (fast) 5.3 ps (slow), 16 hold endpoints under 0 ps, 3339 slew violations, 0 capacitance violations
+
+Hold misses by 14.6 ps at FF on 16 endpoints (the base's own -9.6 ps with 5 ps of uncertainty).
+The 3,339 data pins over 100 ps lie on 1,944 nets, and each of these nets needs at least one
+changed cell, a driver resized or a buffer added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver of the net
+     - nets
+     - pins over 100 ps
+   * - buffer (874 of them BUFx3 repeaters)
+     - 1,514
+     - 2,159
+   * - inverter
+     - 126
+     - 211
+   * - register (SDFHx1, its QN and the scan path)
+     - 158
+     - 499
+   * - partition output
+     - 68
+     - 70
+   * - other logic, hold buffers and ports
+     - 78
+     - 400
+
+Most are two-pin repeater nets across the partitions, 70 to 100 um long. The worst pin is
+``part_rx_time[973]$_DFF_P_/SI`` at 313.9 ps. The stage's budget is 3% of the base's 44,936
+cells (taps included), 1,348 cells, so this base cannot meet the slew limit inside the budget.
+The goal in signoff/uster_top_b.toml allows 1,526 cells, 3% of the 50,874 cells of an earlier
+base, which is still short.
+
+The repairs
+~~~~~~~~~~~
+
+The stage as it stood (69f1c9e) buffered the nets with repair_design and stopped at the budget::
+
+    [INFO RSZ-0038] Inserted 2783 buffers in 2538 nets.
+    stepping_b: hold repaired: setup 18.0 ps, hold 2.5 ps (fast) 10.8 ps (slow), 0 hold endpoints under 0 ps, 49 slew violations, 0 capacitance violations
+    Error: stepping_b.tcl, 298 stepping_b: 3011 cells added, resized, moved or removed, over the 1348 allowed (3.0% of 44936)
+
+A repeater net needs no buffer where a faster or larger driver is enough. At the top the repair
+phase now first takes each buffer or inverter that drives a pin over 100 ps one flavour faster,
+then one size up, until every load of its net is under 95 ps. A cell that only changed flavour
+keeps its layout, so its nets keep their wires and its neighbours stay held in the route. A
+resized cell that no longer fits is put back and made dont_touch, as on the partition, and
+repair_design then stopped on the net in front of it::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'place33071/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net33072
+
+The nets into such cells (440) are now kept from the resizer and left with the slew they have.
+repair_design had also refused to start after the driver swaps, which leave nets marked for
+estimation (EST-0104), so the parasitics are estimated and read again before it::
+
+    stepping_b: repeaters upsized, round 0, 1347 kept: setup 21.7 ps, hold -19.3 ps (fast) 5.0 ps (slow), 16 hold endpoints under 0 ps, 1298 slew violations, 0 capacitance violations
+    stepping_b: 1359 drivers upsized, 425 of them put back where they did not fit
+    [INFO RSZ-0034] Found 1600 slew violations.
+    [INFO RSZ-0038] Inserted 1771 buffers in 1575 nets.
+    stepping_b: hold repaired: setup 18.0 ps, hold 2.5 ps (fast) 10.8 ps (slow), 0 hold endpoints under 0 ps, 150 slew violations, 0 capacitance violations
+
+With its 5% margin repair_design buffers every net over 95 ps, 1,600 of them, where 1,282 pins
+were over 100 ps. In both forms of the stage hold repair then adds 49 buffers at the 52
+endpoints that the new buffers had pushed under its 2 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repair_design alone (69f1c9e)
+     - drivers first (be957a7), stepb-top-1
+   * - drivers upsized (of them flavour only), put back
+     - --
+     - 1,359 (359), 425
+   * - cells added (hold buffers among them)
+     - 2,832 (49)
+     - 1,821 (49)
+   * - cells resized
+     - 179
+     - 973
+   * - cells changed, allowed
+     - 3,011, 1,348
+     - 2,794, 1,348
+   * - nets that lose their wires
+     - 5,527
+     - 4,505
+   * - data pins over 100 ps on the estimates
+     - 49
+     - 150
+   * - setup at SS, hold at FF / SS (estimates)
+     - +18.0 ps, +2.5 / +10.8 ps
+     - +18.0 ps, +2.5 / +10.8 ps
+   * - hold buffers' share of the cell area
+     - 4.96%
+     - 5.03% (3,842 buffers)
+
+In a trial on the base the drivers alone left 598 of the 1,944 nets over the limit (159 behind
+registers, 68 behind partition outputs, 8 behind ports, the rest behind logic cells or buffers
+that no size brought under it). So the slew limit needs about 1,960 changed cells before hold
+repair, against 1,348 allowed. A trial that also took the drivers of the nets between 95 and
+100 ps (not kept) changed 2,788 cells, with 1,327 added and 3,603 nets routed again. The base's
+own repair must bring the data nets under 100 ps on its routed wires, as the plan intends,
+before the top's ECO can keep to its budget.
+
+The hold buffers' share, measured with the command of ``make hold-share-top`` on a netlist
+written from the repaired database, is 5.03% (3,842 buffers, 389.23 of 7,745.80 um2).
+
+Sign-off of the repaired database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff-b-top-1 ran sign-off's logic and placement checks on stepb-top-1's repaired database
+(``signoff run signoff/uster_top_b.toml -D layout=repaired``, in two runs with their own folders,
+one for structure, equiv, frozen and goals, one for placement, macros, crossings, sdc,
+constrained, exceptions and goals). Structure, equiv, frozen, placement, crossings, sdc,
+constrained and exceptions pass. Goals fails on the change, and errs on the figures that those
+runs do not measure::
+
+    fail eco_cells_changed: 2794 (at most 1526)
+
+Macros failed::
+
+    fail lef/uster_part: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+
+The base's database keeps the base partition's abstract, and the Stepping B partition's
+obstructions reach 36 nm higher (y = 100.877 um against 100.841 um). The repair phase now puts
+the partitions on the Stepping B abstract and drops the base's (85e9c10). On a repaired database
+written so, macros, frozen and placement pass.
+
+The route
+~~~~~~~~~
+
+The route phase held 17,382 nets and left 26,827 free besides the 4,505 without wires
+(``STEPB_HOLD=near``). At the top nearly every net in the channels has M1 to M4 within 1 um of a
+changed cell. The route did not finish. Its first try stopped in its second pass, after 50 min,
+on a pin without access, and the second try in its third pass, after 1 h 24 min::
+
+    [ERROR DRT-1231] Pin part_rx_time\[352\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_pool.usage\[139\]$_DFF_P_/SE does not have access point
+
+Both are scan enables, on nets that kept their wires (net51328 and net51423, each driven by a
+BUFx8 to eight or nine flops), and each flop stands among a dozen new or changed cells within
+2 um. The third try was stopped for time in its first pass. The second try's passes against the
+base's own route of the whole top (make-signoff-1, 8 threads, 22 violations after 20 passes in
+2 h 41 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - router violations
+     - after the first pass
+     - after the second pass
+   * - base's route
+     - 29,990
+     - 10,788
+   * - stepb-top-1, second try
+     - 68,293 (44 min)
+     - 19,916 (27 min)
+
+After the second pass 9,388 of the violations were shorts, 5,042 of them on M2 and 2,945 on M4,
+and 4,221 were end-of-line keep-outs on M2 and M4.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping B is not met on the top, and with this base it cannot be: the slew limit alone needs
+more changed cells than the budget allows. Stepb-top-1 reached neither a routed layout nor the
+swap and finish phases, so sign-off of the routed layout (slack, electrical, routing, lvs, drc,
+parasitics, clocks, ir and the rest) and ``make hold-share-top`` on the stage's netlist were not
+run. The hold buffers' share was measured on the repaired database's netlist. The route ran on
+be957a7's repaired database, with the base's partition abstract, and the abstract swap of
+85e9c10 was checked only by sign-off on a repaired database written in a scratch folder. The
+repair and route phases were run by hand with make's command lines, since the repair phase stops
+on the budget and make then deletes its database. The route needs its scan-enable stops
+foreseen, and far fewer violations after its first passes, before it can finish. Neither was
+tried.

@@ -408,7 +408,11 @@ The top's first global route takes the clock nets alone and then routes the sign
 incrementally (flow/global_route_top.tcl): routed together, about 30 of the trunk's nets went
 far round the busiest horizontal channel, over the partitions, and the tree lost its balance on
 the routed parasitics (runs/top-route.rst, top-route-3). A clock driver whose sinks then come
-within 4 ps of the 80 ps limit is taken one size up, in up to two rounds.
+within 4 ps of the 80 ps limit is taken one size up, in up to two rounds. The stage's estimates
+take the kit's layer RC scaled to the top's own extraction: on make-signoff-1's routed top the
+extracted capacitance of a net's wires was a median 1.22 times the kit's on M4 and 1.31 times on
+M6, and the resistance 1.21 and 1.23 times, so a net that the stage repaired to 100 ps came out
+well over it (runs/top-route.rst).
 
 What the routed layout then misses, on its extracted parasitics, is meant for an ECO on the
 routed database (flow/eco.tcl): clock drivers sized up or split, data slew, setup and hold

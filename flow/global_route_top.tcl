@@ -83,4 +83,39 @@ proc ::global_route {args} {
   uplevel 1 [list ::grt_global_route {*}$args]
 }
 
+# The kit's layer RC comes from small blocks. On make-signoff-1's routed top, the extraction's
+# total capacitance and resistance of the same wires came out higher on most layers (medians over
+# 2,321 signal nets, runs/top-route.rst), so the repairs of this stage, which aim data nets at
+# 100 ps, left thousands over 100 ps and dozens over 150 ps once routed. Every estimate here takes
+# each layer's RC as the kit's scaled by those medians, never below the kit's.
+set layer_rc_scale {M2 {1.00 1.07} M3 {1.00 1.11} M4 {1.21 1.22} M5 {1.10 1.12} M6 {1.23 1.31} M7 {1.13 1.00}}
+set signal_rc_scale_r 1.11
+set signal_rc_scale_c 1.16
+rename ::estimate_parasitics ::kit_estimate_parasitics
+proc ::estimate_parasitics {args} {
+  global kit layer_rc_scale clock_wire_layer signal_rc_scale_r signal_rc_scale_c
+  set file [open $kit/setRC.tcl]
+  foreach line [split [read $file] "\n"] {
+    regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> signal_resistance signal_capacitance
+    if {![regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} continue
+    if {![dict exists $layer_rc_scale $layer]} continue
+    lassign [dict get $layer_rc_scale $layer] r c
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $r}] -capacitance [expr {$capacitance * $c}]
+  }
+  close $file
+  set_wire_rc -clock -layer $clock_wire_layer
+  # placement estimates, which repair reads at the top, take the median of all layers
+  set_wire_rc -signal -resistance [expr {$signal_resistance * $signal_rc_scale_r}] -capacitance [expr {$signal_capacitance * $signal_rc_scale_c}]
+  uplevel 1 [list ::kit_estimate_parasitics {*}$args]
+}
+
+# With the repeaters that these estimates ask for, setup repair crashed while it took one of
+# them out again (a segmentation fault in UnbufferMove::removeBuffer, trial rc2), so here it
+# keeps them.
+rename ::repair_timing ::kit_repair_timing
+proc ::repair_timing {args} {
+  if {"-setup" in $args && "-skip_buffer_removal" ni $args} { lappend args -skip_buffer_removal }
+  uplevel 1 [list ::kit_repair_timing {*}$args]
+}
+
 source flow/global_route.tcl

@@ -125,14 +125,15 @@ tree                planned at SS  measured                                     
 ==================  =============  ===================================================  ====================
 partition, clk      about 260 ps   240.6 ps mean and 257.6 ps at most at SS, 147.7 ps   make-part-2
                                    at most at FF, skew 43.4 ps at SS
-top, clk            about 500 ps   707.4 ps at SS, skew 140.0 ps                        own-checks-top-3
+top, clk            about 500 ps   605.0 ps at SS, skew 143.3 ps                        own-checks-top-4
 top, clk, tree      about 500 ps   479.9 ps mean and 579.4 ps at most at SS             make-top-1
 stage
-top, mgmt_clk       not planned    247.9 ps, skew 42.4 ps                               own-checks-top-3
+top, mgmt_clk       not planned    158.0 ps, skew 12.9 ps                               own-checks-top-4
 ==================  =============  ===================================================  ====================
 
-The top's figures come from vt-top-1, a layout of an earlier flow, and from make-top-1's tree
-stage. The insertion delay of a routed top of the current flow is not yet measured.
+The top's figures come from make-signoff-1 (commit 22d14d9) and from make-top-1's tree stage.
+The flow since then (notch1, at the global route) reads 482.3 ps mean and 519.3 ps at most at SS,
+not yet on a routed top.
 
 Resets
 ------
@@ -204,7 +205,7 @@ top                         35                         mgmt_clk  86 flip-flops (
 The flow stitches the chains by location, and at the top again after the clock tree, leaf net by
 leaf net, keeping their ports, clocks and lengths. A partition chain shifts in about 19.8 us. The
 scan shift simulation passes on the partition's 4 chains (own-checks-part-4) and on the top's 36
-(own-checks-top-3, on vt-top-1).
+(own-checks-top-4, on make-signoff-1).
 
 Views
 -----
@@ -273,9 +274,10 @@ Known limits
 
 The partition passes sign-off (signoff-part-9, SIGNOFF PASS) with setup +10.4 ps at SS and hold
 +11.6 ps at FF. Its setup rests on the SRAM's typical model and is an estimate. The top does not
-pass. Its layout of record, vt-top-1 (commit 504ceb3), was built by an earlier flow over an
-earlier partition, and every top figure below comes from it unless another run is named. No
-figure below has been measured on a routed top of the current flow.
+pass. Its layout of record, make-signoff-1 (commit 22d14d9), was built by make over the
+partition of record, and every top figure below comes from it unless another run is named. The
+flow has changed since (notch, clock pads and far chains, RC scaling at the route stage), and no
+routed top of it has been measured.
 
 .. list-table::
    :header-rows: 1
@@ -285,42 +287,36 @@ figure below has been measured on a routed top of the current flow.
      - figure
      - source
    * - top hold at FF
-     - -24.6 ps on 220 of 15,605 endpoints, met at SS and TT
-     - signoff-top-6
+     - -9.2 ps on 5 of 15,605 endpoints (PFC inputs), met at SS and TT
+     - signoff-top-7
    * - top port registers' skew
-     - 80.4 ps at SS on 16 of 2,811 port registers, against 58.8 ps
-     - signoff-top-6
-   * - top clock slew at TT
-     - 88.5 ps on 20 of 6,614 clock pins, against 60 ps
-     - signoff-top-6
+     - 86.1 ps at SS on 32 of 2,808 port registers, against 58.8 ps
+     - signoff-top-7
    * - top clock tree
-     - clk skew 140.0 ps and insertion 707.4 ps at SS, against 60 ps and about 500 ps, 46 clock
-       pins over 80 ps at SS
-     - own-checks-top-3
+     - clk skew 143.3 ps and insertion 605.0 ps at SS, against 60 ps and about 500 ps; 2 drop
+       stages at 88.3 and 84.5 ps at TT against 80 ps; register clock pins within 60 ps at TT
+     - own-checks-top-4, signoff-top-7
    * - top data transition
-     - 215 pins over 150 ps at SS
-     - signoff-top-6
+     - 42 pins over 150 ps at SS
+     - signoff-top-7
    * - top routing and LVS
-     - 24 rule hits with 4 shorts in the router's result, most in the channel between partitions
-       1 and 4, and 3 shorts in LVS
-     - signoff-top-4
+     - 22 rule hits with 6 shorts in the router's result and 4 shorts in LVS, all in the strip
+       between partition 5 and the notch
+     - signoff-top-7
    * - top DRC
-     - 8 rules beyond a stock block's, most M6 wider than 640 nm (843 markers)
-     - signoff-top-4
+     - 2 rules beyond a stock block's (M4.AUX.3 and M5.W.3, 2 markers each)
+     - signoff-top-7
    * - top IR drop
-     - 4.20% against 2%, and 1.74% with the current grid built again on the same layout
-     - top-power-1, m8w
+     - 2.29% on VDD against 2%, 1.99% on VSS
+     - signoff-top-7
    * - flat timing across both levels
-     - hold -24.6 ps at FF and -0.5 ps at SS, up to 18.8 ps worse than either level alone
-     - flat-timing-3
-   * - levels
-     - vt-top-1 was signed off over the partition vt-part-1, not over the partition of record
-       (make-part-2)
-     - signoff-top-6
+     - hold -9.2 ps at FF in func and -8.7 ps in shift, and in shift up to 16.2 ps worse than
+       either level alone
+     - own-checks-top-4
    * - top on the current flow
-     - setup +28.5 ps, hold -5.1 ps and 56 data pins over 150 ps on the global route's
-       parasitics, before detailed routing
-     - leaf3
+     - setup -5.2 ps, hold -1.1 ps and no overflow at the global route with the scaled RC,
+       before detailed routing
+     - rc3
    * - cell counts
      - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at
        the top against 14,000

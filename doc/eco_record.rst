@@ -84,8 +84,8 @@ router leaves 1 violation, and threshold-voltage swaps after the route give back
 the routed wires took. The last pin over 100 ps is driven by an RVT cell, which the swaps leave
 alone. The router tears up SRAM 4's write-clock net under the SRAM row in its first passes and
 leaves it open. The next steps are given in the run record of Stepping B, section "Open after
-stepb-part-5". The top's stage has had one trial (stepb-top-1), on a top that is not the top
-of record. Its base had 3,339 data pins over 100 ps on 1,944 nets, each of which needs a changed
-cell, against 1,348 cells allowed, so the top's base must meet 100 ps on its routed wires before
-the top can meet Stepping B within the budget (the run record of Stepping B, section "Stepping B
-on the top").
+stepb-part-5". The top's stage has had one trial (stepb-top-1), on make-signoff-1's top, now
+the top of record. Its base had 3,339 data pins over 100 ps on 1,944 nets, each of which needs a
+changed cell, against 1,348 cells allowed, so the top's base must meet 100 ps on its routed wires
+before the top can meet Stepping B within the budget (the run record of Stepping B, section
+"Stepping B on the top").

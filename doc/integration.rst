@@ -325,8 +325,9 @@ routed top of it has been measured.
      - one data pin at 101.7 ps against 100 ps, 11 routing rule hits and 2 M4 spacing markers
      - stepb-part-8, signoff-b-part-7
    * - Stepping B, top
-     - not run, so its views cannot be built
-     - Stepping B ECO record
+     - 3,339 data pins over 100 ps in the base against 1,348 cells that the ECO may change; no
+       routed Stepping B top, so its views cannot be built
+     - stepb-top-1, Stepping B ECO record
    * - SRAM timing
      - typical model only, derated by 10% at every corner, so every figure through the SRAM
        is an estimate

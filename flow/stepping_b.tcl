@@ -27,7 +27,7 @@ if {[info exists partition]} {
 # The router gets 30 passes. In stepb-part-3 its last 10 violations, in the band above the south
 # pins, held through passes 16 to 20, and the base's own route cleared its last 3 only in pass 18.
 foreach {name value} {stepb_slew_margin_pct 5 stepb_setup_margin_ps 5 stepb_hold_margin_ps 2 stepb_change_pct 3.0
-                      stepb_resize_rounds 3 stepb_route_iterations 30} {
+                      stepb_resize_rounds 3 stepb_route_iterations 30 stepb_long_net_um 40 stepb_long_slew_margin_pct 10} {
   if {![info exists $name]} { set $name $value }
 }
 
@@ -96,6 +96,50 @@ proc logic_area {} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
+}
+
+# Nets with a wire on the given layers within halo of one of the cells, each with the length of
+# its wires; nets of a non-default rule are left out.
+proc nets_near {cells halo layers} {
+  set bin 5000
+  set boxes {}
+  foreach name $cells {
+    set box [[[block] findInst $name] getBBox]
+    set rect [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $rect x0 y0 x1 y1
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} { dict lappend boxes $x,$y $rect }
+    }
+  }
+  set near {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    $paths begin [$net getWire]
+    set covers 0
+    set length 0
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {![$shape isVia]} { incr length [expr {max([$shape getDX], [$shape getDY])}] }
+        if {$covers || ([llength $layers] && [[odb::dbWirePathShape_layer_get $item] getName] ni $layers)} continue
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        for {set x [expr {$x0 / $bin}]} {!$covers && $x <= $x1 / $bin} {incr x} {
+          for {set y [expr {$y0 / $bin}]} {!$covers && $y <= $y1 / $bin} {incr y} {
+            if {![dict exists $boxes $x,$y]} continue
+            foreach rect [dict get $boxes $x,$y] {
+              lassign $rect a0 b0 a1 b1
+              if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { set covers 1; break }
+            }
+          }
+        }
+      }
+    }
+    if {$covers} { dict set near [$net getName] $length }
+  }
+  return $near
 }
 
 if {$phase eq "repair"} {
@@ -306,6 +350,34 @@ if {$phase eq "repair"} {
     if {[info exists partition]} { protect_kept_inputs }
     if {!$undone} break
   }
+  # Free nets of 40 um or more are repaired to a 10% slew margin, with every other net dont_touch.
+  # The router may move a free net, and in stepb-part-8 only those long ones, among the free nets
+  # within 10 ps of the limit, gained more than 3 ps there (net11092 from 93.9 to 107.0 ps over
+  # 79 um of wire). The same margin for every free net took 424 buffers in stepb-part-9.
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  set halo [dbu [expr {[info exists ::env(STEPB_HALO)] && $::env(STEPB_HALO) ne "" ? $::env(STEPB_HALO) : 1.0}]]
+  set long {}
+  dict for {name length} [nets_near $changed $halo {M1 M2 M3 M4 V1 V2 V3}] {
+    if {$length >= [dbu $stepb_long_net_um]} { dict set long $name 1 }
+  }
+  set fenced {}
+  foreach net [[block] getNets] {
+    if {[$net isDoNotTouch] || [dict exists $long [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend fenced $net
+  }
+  repair_design -slew_margin $stepb_long_slew_margin_pct
+  foreach net $fenced { $net setDoNotTouch 0 }
+  set undone [put_back_unfitting]
+  incr put_back $undone
+  timing_line "[dict size $long] long free nets repaired to a $stepb_long_slew_margin_pct% slew margin, $undone resizes put back"
+
   # The new nets are timed on placement estimates, so setup is repaired with a margin for their
   # routed wires.
   if {[worst_slack -max -corner slow] < $stepb_setup_margin_ps} {
@@ -402,6 +474,7 @@ if {$phase eq "repair"} {
     incr rerouted
   }
   dict set figures nets_rerouted $rerouted
+  dict set figures long_free_nets [dict size $long]
 
   set file [open $dir/reports/stepping_b.figures w]
   dict for {key value} $figures { puts $file "$key $value" }
@@ -474,43 +547,9 @@ if {$phase eq "route"} {
   # free nets
   set free {}
   if {$hold_mode ne "all"} {
-    set bin 5000
-    set boxes {}
     set stream [open $dir/reports/changed_cells]
-    foreach name [split [string trim [read $stream]] "\n"] {
-      set box [[[block] findInst $name] getBBox]
-      set rect [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      lassign $rect x0 y0 x1 y1
-      for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} { dict lappend boxes $x,$y $rect }
-      }
-    }
+    set free [nets_near [split [string trim [read $stream]] "\n"] $halo $free_layers]
     close $stream
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set item [odb::new_dbWirePathShape]
-    foreach net [[block] getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
-      $paths begin [$net getWire]
-      set covers 0
-      while {!$covers && [$paths getNextPath $path]} {
-        while {!$covers && [$paths getNextShape $item]} {
-          if {[llength $free_layers] && [[odb::dbWirePathShape_layer_get $item] getName] ni $free_layers} continue
-          set shape [odb::dbWirePathShape_shape_get $item]
-          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
-          for {set x [expr {$x0 / $bin}]} {!$covers && $x <= $x1 / $bin} {incr x} {
-            for {set y [expr {$y0 / $bin}]} {!$covers && $y <= $y1 / $bin} {incr y} {
-              if {![dict exists $boxes $x,$y]} continue
-              foreach rect [dict get $boxes $x,$y] {
-                lassign $rect a0 b0 a1 b1
-                if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { set covers 1; break }
-              }
-            }
-          }
-        }
-      }
-      if {$covers} { dict set free [$net getName] 1 }
-    }
   }
 
   set held {}
@@ -568,6 +607,148 @@ if {$phase eq "route"} {
   }
   puts "stepping_b: [llength $blockages] blockages along wide wires"
 
+  # Each via stack from an M2 rail to an M5 stripe lands on M3 and M4 with pads wider than a wire
+  # (VIA23_1_3_36_36 with its fill patch on M3, VIA34 and VIA45 on M4), so the M3 track beside
+  # a pad passes 15 nm from it and the M4 track beside some rails 6 nm, under the layers'
+  # spacing. Free nets the router moved onto those tracks kept the violation to its last pass
+  # (stepb-part-8, stepb-part-9). Every track that comes closer to a pad than the spacing is
+  # covered for the pad's length by a blockage one wire wide, which the router spaces as a
+  # narrow wire, for the route only. A pin or a held wire on such a track keeps it.
+  set pads {}
+  set rail_stacks {}
+  foreach name {VDD VSS} {
+    foreach swire [[[block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} { set via [$box getTechVia] }
+          lassign [$box getViaXY] x y
+          if {[[$via getBottomLayer] getName] eq "M2"} { dict set rail_stacks $x,$y 1 }
+          foreach shape [$via getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {M3 M4}} continue
+            dict lappend pads $x,$y [list $layer [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+              [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+          }
+        } elseif {[$box getWireShapeType] eq "DRCFILL" && [[$box getTechLayer] getName] in {M3 M4}} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          dict lappend pads $x,$y [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  # the M3 tracks beside each rail stack's pad, and the M4 tracks beside it
+  set candidates {}
+  dict for {stack shapes} $pads {
+    if {![dict exists $rail_stacks $stack]} continue
+    foreach name {M3 M4} {
+      set box {}
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ne $name} continue
+        if {[llength $box]} {
+          lassign $box a0 b0 a1 b1
+          set box [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+        } else {
+          set box [list $x0 $y0 $x1 $y1]
+        }
+      }
+      if {![llength $box]} continue
+      set layer [[ord::get_db_tech] findLayer $name]
+      set grid [[block] findTrackGrid $layer]
+      set half [expr {[$layer getWidth] / 2}]
+      set spacing [$layer getSpacing]
+      lassign $box x0 y0 x1 y1
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      set patterns {}
+      if {$vertical} {
+        lassign [list $x0 $x1 $y0 $y1] low high start end
+        for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} { lappend patterns [$grid getGridPatternX $index] }
+      } else {
+        lassign [list $y0 $y1 $x0 $x1] low high start end
+        for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} { lappend patterns [$grid getGridPatternY $index] }
+      }
+      foreach pattern $patterns {
+        lassign $pattern origin count step
+        set first [expr {max(0, ($low - $spacing - $half - $origin) / $step)}]
+        set last [expr {min($count - 1, ($high + $spacing + $half - $origin) / $step + 1)}]
+        for {set index $first} {$index <= $last} {incr index} {
+          set line [expr {$origin + $index * $step}]
+          if {$line + $half <= $low - $spacing || $line - $half >= $high + $spacing} continue
+          if {$line - $half >= $low && $line + $half <= $high} continue
+          if {$vertical} {
+            lappend candidates [list $layer [expr {$line - $half}] $start [expr {$line + $half}] $end]
+          } else {
+            lappend candidates [list $layer $start [expr {$line - $half}] $end [expr {$line + $half}]]
+          }
+        }
+      }
+    }
+  }
+
+  # held wires, pins and macros on the candidates' layers
+  set bin 5000
+  set keep {}
+  foreach net [[block] getNets] {
+    if {![dict exists $held [$net getName]]} continue
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set layer [[odb::dbWirePathShape_layer_get $item] getName]
+        if {$layer ni {M3 M4}} continue
+        set shape [odb::dbWirePathShape_shape_get $item]
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
+          for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} { dict lappend keep $layer,$x,$y $rect }
+        }
+      }
+    }
+  }
+  set fenced {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { lappend fenced [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend fenced [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  proc overlaps {a b} {
+    lassign $a a0 b0 a1 b1
+    lassign $b c0 d0 c1 d1
+    return [expr {$a0 < $c1 && $c0 < $a1 && $b0 < $d1 && $d0 < $b1}]
+  }
+
+  set track_blockages {}
+  set kept_for_held 0
+  set kept_for_pins 0
+  foreach candidate $candidates {
+    lassign $candidate layer x0 y0 x1 y1
+    set box [list $x0 $y0 $x1 $y1]
+    set clash 0
+    for {set x [expr {$x0 / $bin}]} {!$clash && $x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {!$clash && $y <= $y1 / $bin} {incr y} {
+        if {![dict exists $keep [$layer getName],$x,$y]} continue
+        foreach wire [dict get $keep [$layer getName],$x,$y] {
+          if {[overlaps $box $wire]} { set clash 1; break }
+        }
+      }
+    }
+    if {$clash} { incr kept_for_held; continue }
+    foreach pin $fenced {
+      if {[overlaps $box $pin]} { set clash 1; break }
+    }
+    if {$clash} { incr kept_for_pins; continue }
+    lappend track_blockages [odb::dbObstruction_create [block] $layer $x0 $y0 $x1 $y1]
+  }
+  puts "stepping_b: [llength $track_blockages] blockages on the tracks beside [dict size $rail_stacks] supply via stacks,\
+    $kept_for_held left for held wires and $kept_for_pins for pins"
+
   set router_log $dir/reports/route_pass.log
   utl::teeFileBegin $router_log
   set failed [catch {
@@ -593,7 +774,7 @@ if {$phase eq "route"} {
     exit 3
   }
   set violations [drt::detailed_route_num_drvs]
-  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  foreach blockage [concat $blockages $track_blockages] { odb::dbObstruction_destroy $blockage }
 
   # held wires put back, and any change to them fails the stage
   set changed {}
@@ -619,6 +800,7 @@ if {$phase eq "route"} {
   puts $file "nets_free [dict size $free]"
   puts $file "held_nets_changed [llength $changed]"
   puts $file "route_blockages [llength $blockages]"
+  puts $file "track_blockages [llength $track_blockages]"
   close $file
   puts "figure: router_violations $violations"
   if {[llength $changed]} {

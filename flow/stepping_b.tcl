@@ -354,29 +354,32 @@ if {$phase eq "repair"} {
   # The router may move a free net, and in stepb-part-8 only those long ones, among the free nets
   # within 10 ps of the limit, gained more than 3 ps there (net11092 from 93.9 to 107.0 ps over
   # 79 um of wire). The same margin for every free net took 424 buffers in stepb-part-9.
-  set changed {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $name
-    }
-  }
-  set halo [dbu [expr {[info exists ::env(STEPB_HALO)] && $::env(STEPB_HALO) ne "" ? $::env(STEPB_HALO) : 1.0}]]
+  # It was judged on the partition's routes only, and the top goes without it.
   set long {}
-  dict for {name length} [nets_near $changed $halo {M1 M2 M3 M4 V1 V2 V3}] {
-    if {$length >= [dbu $stepb_long_net_um]} { dict set long $name 1 }
+  if {![info exists partition]} {
+    set changed {}
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+      }
+    }
+    set halo [dbu [expr {[info exists ::env(STEPB_HALO)] && $::env(STEPB_HALO) ne "" ? $::env(STEPB_HALO) : 1.0}]]
+    dict for {name length} [nets_near $changed $halo {M1 M2 M3 M4 V1 V2 V3}] {
+      if {$length >= [dbu $stepb_long_net_um]} { dict set long $name 1 }
+    }
+    set fenced {}
+    foreach net [[block] getNets] {
+      if {[$net isDoNotTouch] || [dict exists $long [$net getName]]} continue
+      $net setDoNotTouch 1
+      lappend fenced $net
+    }
+    repair_design -slew_margin $stepb_long_slew_margin_pct
+    foreach net $fenced { $net setDoNotTouch 0 }
+    set undone [put_back_unfitting]
+    incr put_back $undone
+    timing_line "[dict size $long] long free nets repaired to a $stepb_long_slew_margin_pct% slew margin, $undone resizes put back"
   }
-  set fenced {}
-  foreach net [[block] getNets] {
-    if {[$net isDoNotTouch] || [dict exists $long [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend fenced $net
-  }
-  repair_design -slew_margin $stepb_long_slew_margin_pct
-  foreach net $fenced { $net setDoNotTouch 0 }
-  set undone [put_back_unfitting]
-  incr put_back $undone
-  timing_line "[dict size $long] long free nets repaired to a $stepb_long_slew_margin_pct% slew margin, $undone resizes put back"
 
   # The new nets are timed on placement estimates, so setup is repaired with a margin for their
   # routed wires.

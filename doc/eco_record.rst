@@ -23,9 +23,9 @@ share of the area, which sign-off does not measure, is measured by ``make hold-s
 Figures
 -------
 
-Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-5 (the
-ECO stage on make-part-2, the partition that signs off, with the flow of 3a3bda9) and
-signoff-b-part-5 (sign-off on its finished layout).
+Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-10 (the
+ECO stage on make-part-2, the partition that signs off, with the flow of 79064cd) and
+signoff-b-part-10 (sign-off on its finished layout).
 
 .. list-table::
    :header-rows: 1
@@ -37,29 +37,29 @@ signoff-b-part-5 (sign-off on its finished layout).
      - top
    * - cells added, resized, moved, removed
      - 3% of the base's cells (1,504 of 50,148; the locked goal is 1,531)
-     - 679: 577 added, 102 resized (90 flavour swaps after the route among them), none moved
-       or removed
+     - 951 by sign-off's count: 810 added and 16 resized in the repair, 140 flavour swaps after
+       the route, none moved or removed
      - not yet measured
    * - data pins over 100 ps at SS
      - none
-     - 1,432 on the base; none on the repair's estimates, 10 after the route, 1 after the
-       swaps (101.4 ps), fails
+     - 1,432 on the base; none on the repair's estimates, 12 after the route, none after the
+       swaps (worst 99.8 ps)
      - not yet measured
    * - setup at SS
      - not negative
-     - +10.4 ps on the base; -12.0 ps on 9 endpoints after the route, +1.4 ps after the swaps
+     - +10.4 ps on the base; -18.8 ps after the route, +1.1 ps after the swaps
      - not yet measured
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
-     - +3.5 / +11.8 / +17.8 ps
+     - +3.4 / +11.0 / +18.4 ps
      - not yet measured
    * - hold buffers, share of standard-cell area
      - 8%
-     - 3.53%, 3,613 buffers, all of them the base's
+     - 3.51%, 3,613 buffers, all of them the base's
      - not yet measured
    * - equivalence with the base netlist
      - proved
-     - proved: 206 outputs, 7,679 registers, 1,168 macro inputs
+     - proved
      - not yet measured
    * - frozen logic, pins, outline, clock tree, placement
      - no change
@@ -67,8 +67,8 @@ signoff-b-part-5 (sign-off on its finished layout).
      - not yet measured
    * - router violations, opens, shorts
      - none
-     - 5 routing rule hits (1 router violation), SRAM 4's write-clock net open, no shorts, no
-       judged DRC marker, fails; the base has none
+     - 81 routing rule hits (83 router violations), no open net, 13 shorts, 9 judged DRC
+       markers, fails; the base has none
      - not yet measured
 
 On the earlier base vt-part-1 (stepb-part-1, signoff-b-part-2) the same stage changed 1,062
@@ -78,13 +78,14 @@ violations, 6 open SRAM clock nets and 114 shorts.
 Open
 ----
 
-The partition does not meet Stepping B yet: one data pin and one SRAM clock net fail. Only the
-nets whose pins changed, or that reach a new or resized cell, are routed again (1,019), the
-router leaves 1 violation, and threshold-voltage swaps after the route give back the setup that
-the routed wires took. The last pin over 100 ps is driven by an RVT cell, which the swaps leave
-alone. The router tears up SRAM 4's write-clock net under the SRAM row in its first passes and
-leaves it open. The next steps are given in the run record of Stepping B, section "Open after
-stepb-part-5". The top's stage has had one trial (stepb-top-1), on make-signoff-1's top, now
+The partition does not meet Stepping B yet: its route leaves 81 routing rule hits, 13 shorts and
+9 DRC markers, all but one hit at x 65 to 80 um, y 15 to 25 um, most of them beside the VSS stripe
+at x 76.4 um. Slew, setup and hold are met after the flavour swaps. The route holds the nets far
+from the changed cells, blocks the tracks beside the supply via stacks' pads, and spaces the SRAM
+clock nets' double-width wires by blockages. The free nets of 40 um or more are repaired to a 10%
+slew margin, which closed the last data pin but added 233 buffers, and with them more free nets in
+the band where the violations stay. The run record of Stepping B gives the runs and what was not
+tried. The top's stage has had one trial (stepb-top-1), on make-signoff-1's top, now
 the top of record. Its base had 3,339 data pins over 100 ps on 1,944 nets, each of which needs a
 changed cell, against 1,348 cells allowed, so the top's base must meet 100 ps on its routed wires
 before the top can meet Stepping B within the budget (the run record of Stepping B, section

@@ -322,8 +322,9 @@ routed top of it has been measured.
        the top against 14,000
      - make-part-2, top6
    * - Stepping B, partition
-     - one data pin at 101.7 ps against 100 ps, 11 routing rule hits and 2 M4 spacing markers
-     - stepb-part-8, signoff-b-part-7
+     - no data pin over 100 ps, but 83 router violations beside a VSS stripe (13 LVS shorts, 9 DRC
+       markers); stepb-part-8 had one pin at 101.7 ps and 3 violations
+     - stepb-part-10, signoff-b-part-10
    * - Stepping B, top
      - 3,339 data pins over 100 ps in the base against 1,348 cells that the ECO may change; no
        routed Stepping B top, so its views cannot be built

@@ -99,7 +99,7 @@ so paths through the SRAM are estimates, and from the own checks on that layout
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-9, mutants-3 |
 | coverage | 90% of lines and branches at each level | partition 100% and 100%, top 100% and 98.0% | signoff-part-9, coverage-1 |
 | clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 43.4 ps at SS and 35.5 ps at FF, insertion 240.6 ps mean and 257.6 ps at most at SS; port registers 15.3 ps from their mean; top clk 143.3 ps, insertion 605.0 ps at SS (mgmt_clk 12.9 ps, 158.0 ps); port registers 86.1 ps from their mean at SS on 32 of 2,808 (the flow at 69f1c9e: within 32 ps on the global route, notch1) | own-checks-part-4, signoff-part-9, own-checks-top-4, signoff-top-7 |
-| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (on make-part-2): 23 groups pass, among them slack (setup +1.5 ps at SS, hold +3.3 ps at FF), equiv, frozen, lvs and parasitics; 670 cells changed, hold buffers 3.53%, the SRAM clock nets held as in the base; open: 1 data pin at 101.7 ps, 11 routing rule hits, 2 DRC markers. Blockages along the SRAM clock nets' double-width wires took away their 4 M5 hits in stepb-part-9, whose other trials were not kept; the committed stage has not run whole since. Top (on make-signoff-1): the base has 3,339 data pins over 100 ps on 1,944 nets, more than the 1,348 cells (3%) that the ECO may change; the repair changes 2,794, and the route of its 4,505 nets stood at 19,916 violations after its second pass when stopped; structure, equiv, frozen and placement pass on the repaired database ([doc/eco_record.rst](doc/eco_record.rst)) | stepb-part-8, signoff-b-part-7, stepb-part-9, stepb-top-1, stepb-top-2, signoff-b-top-1 |
+| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (on make-part-2, stage of 79064cd): 24 groups pass, among them slack (setup +1.1 ps at SS, hold +3.4 ps at FF), electrical (no data pin over 100 ps, worst 99.8 ps), equiv, frozen and parasitics; 951 cells changed of 1,531, hold buffers 3.51%; open: the route's 83 violations beside the VSS stripe at x 76.4 um (81 rule hits, 13 LVS shorts, 9 DRC markers), where stepb-part-8 had 3. Top (on make-signoff-1): the base has 3,339 data pins over 100 ps on 1,944 nets, more than the 1,348 cells (3%) that the ECO may change; the repair changes 2,794, and the route of its 4,505 nets stood at 19,916 violations after its second pass when stopped; structure, equiv, frozen and placement pass on the repaired database ([doc/eco_record.rst](doc/eco_record.rst)) | stepb-part-10, signoff-b-part-10, stepb-part-8, stepb-top-1, stepb-top-2, signoff-b-top-1 |
 
 ## Closed and open
 

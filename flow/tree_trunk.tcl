@@ -460,7 +460,9 @@ set trunk_pad_buffer BUFx4f_ASAP7_75t_SL
 set trunk_tolerance_ps 4.0
 set trunk_gate_master ICGx4_ASAP7_75t_R
 set trunk_block_buffer BUFx16f_ASAP7_75t_SL
-set trunk_block_stage_um 90.0
+# The partition pins' drops stage as the chains do. At 90 um, two stage wires of 84 um on M5 came
+# to 88.3 and 84.5 ps at TT on make-signoff-1's extraction, over the tree's 80 ps.
+set trunk_block_stage_um 70.0
 set trunk_sub_roots 4
 set trunk_minimum 0.0
 if {[info exists ::env(TRUNK_TAPS)]} { set trunk_taps $::env(TRUNK_TAPS) }

@@ -58,7 +58,8 @@ register within 32 ps of the mean at SS against -44 to +70 ps; and the tree's pa
 (make-signoff-2); its route stage equals notch1's, and its detailed route was running when this
 was written. The route stage now also scales the kit's layer RC to the top's own extraction
 (commit 8051b4b, trial rc3 at the global route), since nets repaired to 100 ps on the kit's RC
-came out far over it once routed; that change has not yet been routed.
+came out far over it once routed, and the partition pins' clock drops are staged every 70 um
+instead of 90 um (commit 8e0de2c, trial dr1); neither change has been routed yet.
 
 `make signoff` has not yet finished in one call that builds both levels: make-signoff-1 and -2
 start from a partition that a previous make call built (70 minutes), and the top's detailed
@@ -125,8 +126,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the top's clock: port skew 86.1 ps at SS against 58.8 on the registers behind the tree's far
   chains (the near loads now get matching buffers, within 32 ps on notch1's global route); clk
   skew 143.3 ps and insertion 605.0 ps at SS against the plan's 60 and about 500, set by the
-  partition pins' lead; 2 drop stages of 84 um at 88.3 and 84.5 ps at TT against 80
-  ([runs/top-route.rst](runs/top-route.rst));
+  partition pins' lead; 2 drop stages of 84 um at 88.3 and 84.5 ps at TT against 80, now
+  staged every 70 um (dr1, not routed) ([runs/top-route.rst](runs/top-route.rst));
 - the top's hold: -9.2 ps at FF on PFC inputs, which the route stage's drive rounds speed up after
   its hold repair; flat timing fails there and on partition 3's arr_drop_handle[38] in shift
   (-8.7 ps at FF);

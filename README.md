@@ -11,13 +11,14 @@ into a dynamic threshold and decodes the register port. The specification is
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top](runs/uster_top_signoff1.png)
+![routed top](runs/uster_top_signoff2.png)
 
-The routed top of make-signoff-1 (commit 22d14d9, final stage, picture by flow/image.tcl): the
+The routed top of make-signoff-2 (commit 69f1c9e, final stage, picture by flow/image.tcl): the
 eight partitions in an L around the empty notch, M6 (blue) along the channels and over the
-partitions, M7 (pink) across them. In that floorplan the strip between partition 5 and the notch
-is half a channel high, and it holds every router violation and LVS short of the run; the
-floorplan now gives it a whole channel. top-route-4's picture is in
+partitions, M7 (pink) across them. The notch now starts at the north row's south edge, so the
+channel above partition 5 is whole; in make-signoff-1 (commit 22d14d9,
+[runs/uster_top_signoff1.png](runs/uster_top_signoff1.png)) a strip half a channel high lay
+there and held every router violation and LVS short of that run. top-route-4's picture is in
 [runs/uster_top_route4.png](runs/uster_top_route4.png). The routed partition of record
 (make-part-2, SRAM row along the north edge from the west corner, pins on the south edge) is in
 [runs/uster_part_final.png](runs/uster_part_final.png).
@@ -54,9 +55,12 @@ Since make-signoff-1 the flow has changed in three ways, judged at the global ro
 notch1, commit 69f1c9e), which leaves 2 data pins over 150 ps at the global route against 56; a
 clock net that gets a far chain now gives its near loads as many buffers, which keeps every port
 register within 32 ps of the mean at SS against -44 to +70 ps; and the tree's pads are
-`BUFx4f` except the last. `make THREADS=8 signoff` runs on 69f1c9e in a clean clone
-(make-signoff-2); its route stage equals notch1's, and its detailed route was running when this
-was written. The route stage now also scales the kit's layer RC to the top's own extraction
+`BUFx4f` except the last. `make THREADS=8 signoff` on 69f1c9e in a clean clone
+(make-signoff-2) routed it: 39 router violations after 3 h 00 min, none beside the notch (21 in
+the channel between partitions 1 and 4, 13 at x 500 to 510 um in the same channel), and after
+the threshold-voltage ECO setup +4.2 ps, hold -0.1 ps at FF and 24 slew violations on the flow's
+extraction (make-signoff-1: +14.6 ps, -9.6 ps, 42). Its partition sign-off passes again
+(signoff-part-11); the top's sign-off (signoff-top-8) was running when this was written. The route stage now also scales the kit's layer RC to the top's own extraction
 (commit 8051b4b, trial rc3 at the global route), since nets repaired to 100 ps on the kit's RC
 came out far over it once routed, and the partition pins' clock drops are staged every 70 um
 instead of 90 um (commit 8e0de2c, trial dr1); neither change has been routed yet.
@@ -139,9 +143,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Stepping B: see the table above and [doc/eco_record.rst](doc/eco_record.rst); at the top the
   base leaves far more data pins over 100 ps than the ECO's 3% of cells can repair;
 - the ECO that adds cells at the top has not run to a routed result ([runs/top-eco.rst](runs/top-eco.rst));
+- the top's router leaves 39 violations in make-signoff-2, in the row channel between
+  partitions 1 and 4 and at a spot of piled clock pads and hold buffers in the same channel;
 - `make signoff` has not finished in one call from a clean checkout: make-signoff-1 and -2 start
-  from a partition that a previous make call built, and make-signoff-2's top was in its detailed
-  route when this was written.
+  from a partition that a previous make call built, and make-signoff-2's top sign-off was running
+  when this was written.
 
 ## Building and testing
 

@@ -38,32 +38,32 @@ there and held every router violation and LVS short of that run. top-route-4's p
   adders as ripple chains (-161 ps at SS before any wire), the SRAM row now starts at the west
   edge, the SRAM clock jogs on M4 keep the default width, and the bands along the pins and under
   the SRAM row are held to 50% and 45% cells during placement.
-- Top: its layout of record is now make-signoff-1, built by `make THREADS=8 signoff` in a clean
-  clone of commit 22d14d9 over make-part-3 (the partition's stages were up to date in that
-  clone, so the call did not build them). Its sign-off (signoff-top-7, cut short by the end of a
-  session after the routing group, with drc, mutants and levels run again on the same layout)
-  passes 19 groups, among them equiv, rtl, bench, gatesim, mutants, coverage, crossings,
-  placement, power, parasitics, corners, grid and macros, and levels, since the partition under
-  it now passes. Open: slack (hold -9.2 ps at FF on 5 PFC inputs, setup met), clocks (port skew
-  86.1 ps at SS on 32 of 2,808 port registers against 58.8, clock slew met), electrical (42 data
-  pins over 150 ps at SS), routing (22 rule hits), lvs (4 shorts), drc (2 rules, 4 markers) and ir
-  (VDD 2.29% against 2%, VSS 1.99%). Every routing and LVS miss and 2 of the DRC markers lie in
-  the 5.5 um strip between partition 5 and the notch, as does most of the data slew.
+- Top: its layout of record is now make-signoff-2, built by `make THREADS=8 signoff` in a clean
+  clone of commit 69f1c9e over make-part-3 (the partition's stages were up to date in that
+  clone, so the call did not build them). Its sign-off (signoff-top-8) was still running when
+  this was written; the groups it had finished pass but for slack (hold -0.1 ps at FF on 1 of
+  15,605 endpoints, setup met at every corner), electrical (24 data pins over 150 ps at SS, worst
+  192.9 ps), routing (36 rule hits, 8 shorts) and lvs (6 shorts). Clocks now pass, port skew
+  included, and so does IR (1.67% on VDD and 1.70% on VSS against 2%). The router's violations
+  lie in the row channel between partitions 1 and 4 and at one crossing of the channels, none
+  beside the notch. Its drc, mutants and levels groups and the own checks had not finished.
+- make-signoff-1 (commit 22d14d9, signoff-top-7 and own-checks-top-4), the top before it, passes
+  19 groups and levels, and misses slack (hold -9.2 ps at FF on 5 PFC inputs), clocks (port skew
+  86.1 ps at SS on 32 of 2,808 port registers against 58.8), electrical (42 data pins over
+  150 ps), routing (22 rule hits), lvs (4 shorts), drc (2 rules, 4 markers) and ir (VDD 2.29%),
+  nearly all in the 5.5 um strip between partition 5 and the notch.
 
-Since make-signoff-1 the flow has changed in three ways, judged at the global route
+Make-signoff-2 carries three changes over make-signoff-1, judged first at the global route
 ([runs/top-route.rst](runs/top-route.rst)): the notch's south edge moved to the north row (trial
-notch1, commit 69f1c9e), which leaves 2 data pins over 150 ps at the global route against 56; a
-clock net that gets a far chain now gives its near loads as many buffers, which keeps every port
-register within 32 ps of the mean at SS against -44 to +70 ps; and the tree's pads are
-`BUFx4f` except the last. `make THREADS=8 signoff` on 69f1c9e in a clean clone
-(make-signoff-2) routed it: 39 router violations after 3 h 00 min, none beside the notch (21 in
-the channel between partitions 1 and 4, 13 at x 500 to 510 um in the same channel), and after
-the threshold-voltage ECO setup +4.2 ps, hold -0.1 ps at FF and 24 slew violations on the flow's
-extraction (make-signoff-1: +14.6 ps, -9.6 ps, 42). Its partition sign-off passes again
-(signoff-part-11); the top's sign-off (signoff-top-8) was running when this was written. The route stage now also scales the kit's layer RC to the top's own extraction
-(commit 8051b4b, trial rc3 at the global route), since nets repaired to 100 ps on the kit's RC
-came out far over it once routed, and the partition pins' clock drops are staged every 70 um
-instead of 90 um (commit 8e0de2c, trial dr1); neither change has been routed yet.
+notch1), a clock net that gets a far chain gives its near loads as many buffers, which keeps
+every port register within 32 ps of the mean at SS on the global route against -44 to +70 ps,
+and the tree's pads are `BUFx4f` except the last. Its detailed route took 3 h 00 min and left 39
+violations; after the threshold-voltage ECO (621 swaps) the flow's extraction read setup +4.2 ps,
+hold -0.1 ps at FF and 24 slew violations. Its partition sign-off passes again (signoff-part-11).
+Since then the route stage scales the kit's layer RC to the top's own extraction (commit
+8051b4b, trial rc3), since nets repaired to 100 ps on the kit's RC came out far over it once
+routed, and the partition pins' clock drops are staged every 70 um instead of 90 um (commit
+8e0de2c, trial dr1); neither change has been routed yet.
 
 `make signoff` has not yet finished in one call that builds both levels: make-signoff-1 and -2
 start from a partition that a previous make call built (70 minutes), and the top's detailed
@@ -85,7 +85,9 @@ commit of each. The partition's figures come from sign-off's run on its extracte
 (signoff-part-9 on make-part-2, commit 4035d10's flow), which reads the SRAM's typical-only view,
 so paths through the SRAM are estimates, and from the own checks on that layout
 (own-checks-part-4). The top's come from its sign-off run signoff-top-7 on make-signoff-1
-(commit 22d14d9), or from the project's own checks on that layout (own-checks-top-4).
+(commit 22d14d9), or from the project's own checks on that layout (own-checks-top-4), since the
+sign-off of make-signoff-2 (signoff-top-8) had not finished; its figures so far are in the status
+above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -127,24 +129,25 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - on make-signoff-1, the 5.5 um strip between partition 5 and the notch: the router's 22
   violations, 4 LVS shorts, 2 of the 4 DRC markers and most of the 42 data pins over 150 ps;
   the floorplan now gives the strip a whole channel (notch1, 69f1c9e), routed in make-signoff-2;
-- the top's clock: port skew 86.1 ps at SS against 58.8 on the registers behind the tree's far
-  chains (the near loads now get matching buffers, within 32 ps on notch1's global route); clk
+- the top's clock: port skew 86.1 ps at SS against 58.8 on make-signoff-1, behind the tree's far
+  chains, met on make-signoff-2, whose far chains' near loads get matching buffers; clk
   skew 143.3 ps and insertion 605.0 ps at SS against the plan's 60 and about 500, set by the
   partition pins' lead; 2 drop stages of 84 um at 88.3 and 84.5 ps at TT against 80, now
   staged every 70 um (dr1, not routed) ([runs/top-route.rst](runs/top-route.rst));
-- the top's hold: -9.2 ps at FF on PFC inputs, which the route stage's drive rounds speed up after
-  its hold repair; flat timing fails there and on partition 3's arr_drop_handle[38] in shift
-  (-8.7 ps at FF);
-- the top's IR drop: 2.29% on VDD against 2% at a clock drop's pads (the pads are now
-  `BUFx4f`, 7,542 against 7,797 um2 of the top's cells at the global route); the IR sum needs a
-  whole sign-off run;
+- the top's hold: -9.2 ps at FF on PFC inputs on make-signoff-1 (the route stage's drive rounds
+  speed them up after its hold repair), -0.1 ps on one endpoint on make-signoff-2; flat timing
+  on make-signoff-1 fails on hold (-9.2 ps at FF, and -8.7 ps in shift on partition 3's
+  arr_drop_handle[38]);
+- the top's IR drop: 2.29% on VDD against 2% on make-signoff-1 at a clock drop's pads, 1.67% on
+  make-signoff-2 with `BUFx4f` pads; the IR sum's own check needs a whole sign-off run;
 - the kit's layer RC underestimates the top's extracted wires (capacitance 1.22 and 1.31 times
   on M4 and M6): the route stage now scales it (8051b4b), not yet routed;
 - Stepping B: see the table above and [doc/eco_record.rst](doc/eco_record.rst); at the top the
   base leaves far more data pins over 100 ps than the ECO's 3% of cells can repair;
 - the ECO that adds cells at the top has not run to a routed result ([runs/top-eco.rst](runs/top-eco.rst));
-- the top's router leaves 39 violations in make-signoff-2, in the row channel between
-  partitions 1 and 4 and at a spot of piled clock pads and hold buffers in the same channel;
+- the top's router leaves 39 violations in make-signoff-2 (36 rule hits, 8 shorts, 6 LVS
+  shorts), in the row channel between partitions 1 and 4 and at a spot of piled clock pads and
+  hold buffers in the same channel; 24 data pins over 150 ps at SS;
 - `make signoff` has not finished in one call from a clean checkout: make-signoff-1 and -2 start
   from a partition that a previous make call built, and make-signoff-2's top sign-off was running
   when this was written.

@@ -44,3 +44,23 @@ the routed database does not close them. The piles need fewer cells where the pi
 tracks held by the supply stacks there: drops to gates at one spot sharing their pads, repeaters
 for nets across a partition placed in the channels on purpose, and stacks to M8 with fewer cut
 rows in the channels, where they carry only the channel cells' current.
+
+The last of these was tried at the global route (trial pv1, make-signoff-3's flow from the
+floorplan on, 4 threads): the channels' stacks from M5 to M8 limited to two cut rows
+(``add_pdn_connect -max_rows 2``), which cuts their M6 pads from 0.512 to 0.112 um; the
+partitions' own stacks keep theirs. The grid builds with the same 90 PDN-0110 warnings at the
+die's edges as before, and both rails connect. Placement and the tree are unchanged (47,014
+cells):
+
+=========================================  ==================  ==================
+figure (route stage, flow's figures)       make-signoff-3      pv1
+=========================================  ==================  ==================
+setup WNS at SS                            -12.8 ps            -13.8 ps
+hold WNS at FF                             -3.9 ps             -8.4 ps
+pins over 100 ps at the end                401                 356
+slew violations at the end                 20                  12
+overflowed gcells                          0                   0
+=========================================  ==================  ==================
+
+What the grid change does to the IR drop, and to the router's passes in the piles, has not been
+run; it is not in the flow.

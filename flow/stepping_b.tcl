@@ -258,22 +258,24 @@ if {$phase eq "repair"} {
 
   set put_back 0
 
+  # driver sizes and flavours, slowest first
+  set flavour_order {R L SL}
+  set size_order {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  proc load_slew {loads} {
+    set worst 0.0
+    foreach pin $loads { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    return $worst
+  }
+
   # At the top most pins over the limit are the loads of two-pin repeater nets, 70 to 100 um
   # across the partitions, and a buffer on each would break the change budget. Their drivers are
   # first taken a flavour faster, then a size up, up to the first master that brings every load
   # under the limit with the margin; repair_design buffers what that leaves.
   if {[info exists partition]} {
     set slew_target [expr {100.0 * (1.0 - $stepb_slew_margin_pct / 100.0)}]
-    set flavour_order {R L SL}
-    set size_order {
-      BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-      INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-    }
-    proc load_slew {loads} {
-      set worst 0.0
-      foreach pin $loads { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-      return $worst
-    }
     set upsized {}
     for {set round 0} {$round < 2} {incr round} {
       report_check_types -max_slew -violators > $dir/reports/repair_slew.rpt
@@ -368,9 +370,50 @@ if {$phase eq "repair"} {
     dict for {name length} [nets_near $changed $halo {M1 M2 M3 M4 V1 V2 V3}] {
       if {$length >= [dbu $stepb_long_net_um]} { dict set long $name 1 }
     }
+
+    # A buffer or inverter that drives such a net over the margin is first taken a size up, to
+    # the first master that brings its loads under the margin, and kept where it fits; the
+    # resizer buffers the nets that are left. The margin's 233 buffers in stepb-part-10 raised the
+    # free nets from 17,794 to 20,875 and put 10 new cells beside the VSS stripe at x 76.4 um,
+    # where its route ended with 83 violations. A flavour step alone is left to the swap phase,
+    # which makes it after the route.
+    set long_target [expr {100.0 * (1.0 - $stepb_long_slew_margin_pct / 100.0)}]
+    set sized 0
+    foreach name [dict keys $long] {
+      set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[load_slew $loads] <= $long_target} continue
+      set inst [[lindex [sta::sta_to_db_pin $driver] 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> kind size flavour]} continue
+      set sizes [dict get $size_order $kind]
+      set fixed 0
+      foreach candidate [lrange $sizes [expr {[lsearch $sizes $kind$size] + 1}] end] {
+        foreach faster [lrange $flavour_order [lsearch $flavour_order $flavour] end] {
+          replace_cell [$inst getName] ${candidate}_ASAP7_75t_$faster
+          if {[load_slew $loads] <= $long_target} { set fixed 1; break }
+        }
+        if {$fixed} break
+      }
+      if {$fixed} { incr sized } else { replace_cell [$inst getName] $master }
+    }
+    set undone [put_back_unfitting]
+    incr put_back $undone
+    timing_line "$sized drivers of long free nets sized up, $undone of them put back where they did not fit"
+
+    # The resizer stops (RSZ-3006) rather than buffer in front of a dont_touch cell, and a cell put
+    # back is one, so the nets into such cells are fenced with the rest.
     set fenced {}
     foreach net [[block] getNets] {
-      if {[$net isDoNotTouch] || [dict exists $long [$net getName]]} continue
+      if {[$net isDoNotTouch]} continue
+      set into_kept 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} { set into_kept 1; break }
+      }
+      if {[dict exists $long [$net getName]] && !$into_kept} continue
       $net setDoNotTouch 1
       lappend fenced $net
     }
@@ -617,6 +660,9 @@ if {$phase eq "route"} {
   # (stepb-part-8, stepb-part-9). Every track that comes closer to a pad than the spacing is
   # covered for the pad's length by a blockage one wire wide, which the router spaces as a
   # narrow wire, for the route only. A pin or a held wire on such a track keeps it.
+  # The tracks that lie within a pad are covered too. The router blocks a supply net's wires
+  # outright but gives the pads of its vias only a cost, and in stepb-part-10 a free net was
+  # routed across a VSS pad on M4 (net9715 at x 76.4 um, y 17.82 um).
   set pads {}
   set rail_stacks {}
   foreach name {VDD VSS} {
@@ -680,7 +726,6 @@ if {$phase eq "route"} {
         for {set index $first} {$index <= $last} {incr index} {
           set line [expr {$origin + $index * $step}]
           if {$line + $half <= $low - $spacing || $line - $half >= $high + $spacing} continue
-          if {$line - $half >= $low && $line + $half <= $high} continue
           if {$vertical} {
             lappend candidates [list $layer [expr {$line - $half}] $start [expr {$line + $half}] $end]
           } else {
@@ -749,7 +794,7 @@ if {$phase eq "route"} {
     if {$clash} { incr kept_for_pins; continue }
     lappend track_blockages [odb::dbObstruction_create [block] $layer $x0 $y0 $x1 $y1]
   }
-  puts "stepping_b: [llength $track_blockages] blockages on the tracks beside [dict size $rail_stacks] supply via stacks,\
+  puts "stepping_b: [llength $track_blockages] blockages on the tracks over and beside [dict size $rail_stacks] supply via stacks,\
     $kept_for_held left for held wires and $kept_for_pins for pins"
 
   set router_log $dir/reports/route_pass.log

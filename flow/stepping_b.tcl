@@ -865,6 +865,13 @@ if {$phase eq "route"} {
 if {$phase eq "swap"} {
   load_kit
   read_db $dir/routed.odb
+
+  # The cells put back in the repair phase are dont_touch, which stops a swap (ODB-0368), and a
+  # swap keeps their layout.
+  foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+  }
+
   set ::clock_tree_built 1
   set_layer_parasitics
   define_process_corner -ext_model_index 0 X
@@ -956,6 +963,12 @@ if {$phase eq "finish"} {
   load_kit
   read_db $dir/routed.odb
 
+  # The cells whose resizing was put back in the repair phase are dont_touch, which stops a swap
+  # and which global_connect skips; their supply pins, dropped by the swaps, are joined below.
+  foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+  }
+
   # the swaps chosen on the extracted layout (swap phase)
   set stream [open $dir/reports/vt_swaps]
   foreach line [split [string trim [read $stream]] "\n"] {
@@ -967,12 +980,6 @@ if {$phase eq "finish"} {
 
   set ::clock_tree_built 1
   read_constraints $sdc
-
-  # The cells whose resizing was put back in the repair phase are dont_touch, which global_connect
-  # skips; their supply pins, dropped by the swaps, are joined again here.
-  foreach inst [[block] getInsts] {
-    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-  }
   filler_placement $fill_cells
   check_placement -verbose
   global_connect

@@ -23,9 +23,9 @@ share of the area, which sign-off does not measure, is measured by ``make hold-s
 Figures
 -------
 
-Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-10 (the
-ECO stage on make-part-2, the partition that signs off, with the flow of 79064cd) and
-signoff-b-part-10 (sign-off on its finished layout).
+Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-11 (the
+ECO stage on make-part-2, the partition that signs off, with the flow of 78d73d8 and c397189) and
+signoff-b-part-11 (sign-off on its finished layout).
 
 .. list-table::
    :header-rows: 1
@@ -37,25 +37,25 @@ signoff-b-part-10 (sign-off on its finished layout).
      - top
    * - cells added, resized, moved, removed
      - 3% of the base's cells (1,504 of 50,148; the locked goal is 1,531)
-     - 951 by sign-off's count: 810 added and 16 resized in the repair, 140 flavour swaps after
-       the route, none moved or removed
+     - 1,237 by sign-off's count: 718 added and 82 resized in the repair, 455 flavour swaps
+       after the route, none moved or removed
      - not yet measured
    * - data pins over 100 ps at SS
      - none
-     - 1,432 on the base; none on the repair's estimates, 12 after the route, none after the
-       swaps (worst 99.8 ps)
+     - 1,432 on the base; none on the repair's estimates, 26 after the route, 12 after the
+       swaps (worst 109.5 ps), fails
      - not yet measured
    * - setup at SS
      - not negative
-     - +10.4 ps on the base; -18.8 ps after the route, +1.1 ps after the swaps
+     - +10.4 ps on the base; -32.2 ps after the route, +4.1 ps after the swaps
      - not yet measured
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
-     - +3.4 / +11.0 / +18.4 ps
+     - +2.4 / +10.7 / +17.7 ps
      - not yet measured
    * - hold buffers, share of standard-cell area
      - 8%
-     - 3.51%, 3,613 buffers, all of them the base's
+     - 3.52%, 3,613 buffers, all of them the base's
      - not yet measured
    * - equivalence with the base netlist
      - proved
@@ -67,7 +67,7 @@ signoff-b-part-10 (sign-off on its finished layout).
      - not yet measured
    * - router violations, opens, shorts
      - none
-     - 81 routing rule hits (83 router violations), no open net, 13 shorts, 9 judged DRC
+     - 30 routing rule hits (34 router violations), no open net, 6 shorts, 2 judged DRC
        markers, fails; the base has none
      - not yet measured
 
@@ -78,15 +78,16 @@ violations, 6 open SRAM clock nets and 114 shorts.
 Open
 ----
 
-The partition does not meet Stepping B yet: its route leaves 81 routing rule hits, 13 shorts and
-9 DRC markers, all but one hit at x 65 to 80 um, y 15 to 25 um, most of them beside the VSS stripe
-at x 76.4 um. Slew, setup and hold are met after the flavour swaps. The route holds the nets far
-from the changed cells, blocks the tracks beside the supply via stacks' pads, and spaces the SRAM
-clock nets' double-width wires by blockages. The free nets of 40 um or more are repaired to a 10%
-slew margin, which closed the last data pin but added 233 buffers, and with them more free nets in
-the band where the violations stay. The run record of Stepping B gives the runs and what was not
-tried. The top's stage has had one trial (stepb-top-1), on make-signoff-1's top, now
-the top of record. Its base had 3,339 data pins over 100 ps on 1,944 nets, each of which needs a
-changed cell, against 1,348 cells allowed, so the top's base must meet 100 ps on its routed wires
-before the top can meet Stepping B within the budget (the run record of Stepping B, section
-"Stepping B on the top").
+The partition does not meet Stepping B yet. Its route leaves 30 routing rule hits, 6 shorts and 2
+DRC markers at x 60 to 77 um, y 17 to 25 um, and 12 data pins stay over 100 ps after the flavour
+swaps (worst 109.5 ps). Setup and hold are met. The route holds the nets far from the changed
+cells, blocks the tracks beside and over the supply via stacks' pads, and spaces the SRAM clock
+nets' double-width wires by blockages. The free nets of 40 um or more get a 10% slew margin,
+their drivers sized up first and the rest buffered. In stepb-part-10, with buffers alone, that
+margin met the slew limit but crowded the band, where the route ended with 83 violations. Sized
+drivers crowd it less, but their nets are routed afresh and three nets broke the limit. The run
+record of Stepping B gives the runs and what was not tried. The top's stage has had one trial
+(stepb-top-1), on make-signoff-1's top, now the top of record. Its base had 3,339 data pins over
+100 ps on 1,944 nets, each of which needs a changed cell, against 1,348 cells allowed, so the
+top's base must meet 100 ps on its routed wires before the top can meet Stepping B within the
+budget (the run record of Stepping B, section "Stepping B on the top").

@@ -105,3 +105,57 @@ The total power is 255 mW, the eight partitions' 28 mW each included. m8w's 1.72
 over vt-top-1's layout, are 0.57 and 0.25 points under these. VDD is over the top's 2% by 0.29
 points; with the partition's 0.21% and 0.18% the sum of the two levels comes to 2.50% and 2.17%,
 under 3%, but the project's sum check has not run on it yet.
+
+Channel stacks at two cut rows
+------------------------------
+
+Trial pv1 (the top layout record, "Where the router's violations lie") limits the channel grid's
+stacks from M5 to M8 to two cut rows, which shortens their M6 pads from 0.512 to 0.112 um. The
+partitions' own stacks keep seven rows. Its drop was measured on make-signoff-2's routed top in
+the same way as the grids above. The top's supply wires and pins were removed from a copy of
+make-signoff-2's final database, the partitions left as they were, and `pdngen` run again with
+flow/pdn_top.tcl as it stands (run ir-c) or with a scratch copy that adds `-max_rows 2` to the
+channel grid's M5 to M8 connect (run ir-r2). Sign-off's power and IR groups then read each
+database (`--only power,ir`, 4 threads) in scratch clones of c397189 whose builds hold copies of
+make-signoff-2's netlist and partition views and of signoff-part-11's report, which gives each
+partition its 28.02 mW. The IR group reads the database, not the GDS. M9 is unchanged, so the
+bump sources in signoff/uster_top.bumps.toml still lie on its straps.
+
+ir-c is the control. It rebuilds the grid exactly: the same wires and the same 120,605 supply
+vias as the routed database, and voltage files identical to signoff-top-8's. Its figures are
+therefore signoff-top-8's own (the 1.70% recorded there for VSS is 1.694% in sign-off's item). In
+ir-r2 the 1,098 VDD and 1,194 VSS stacks of the channels and margins have two rows, and the
+5,040 VDD and 4,950 VSS stacks onto the partitions keep seven. Neither build lost a stack to a
+routed wire. Total power is 248.07 mW in both.
+
+=====  =====================  ===========  ======  ======  ======================================
+run    stack rows (channels)  M6 pad (um)  VDD     VSS     worst node
+=====  =====================  ===========  ======  ======  ======================================
+ir-c   7                      0.512        1.67%   1.69%   VDD g_part[1].u_part (267.7, 65.7),
+                                                           VSS g_part[6].u_part (94.3, 290.4)
+ir-r2  2                      0.112        1.87%   1.69%   VDD clkbuf_drop_66_344_2 (264.0, 7.8),
+                                                           VSS g_part[6].u_part (94.3, 290.4)
+=====  =====================  ===========  ======  ======  ======================================
+
+Locations are in um. The worst drop on each rail, split between the partitions' supply pins and
+the top's own cells, shows where the change acts (read from each run's voltage files):
+
+=====  ===================  ===================  ===================  ===================
+run    VDD, partitions      VDD, top cells       VSS, partitions      VSS, top cells
+=====  ===================  ===================  ===================  ===================
+ir-c   11.71 mV             10.46 mV             11.86 mV             8.70 mV
+ir-r2  11.71 mV             13.07 mV             11.86 mV             11.02 mV
+=====  ===================  ===================  ===================  ===================
+
+The partitions' nodes do not move, because their current still comes down their own stacks, so the
+half point that v10 lost does not recur here. The channel cells' current now passes two cuts per
+stack instead of seven, and their drop rises by 2.6 mV on VDD and 2.3 mV on VSS. On VDD the worst
+node becomes a top cell, the clock drop buffer clkbuf_drop_66_344_2 in the south margin under
+partition 1, which was already the top's worst VDD cell in ir-c. ir-r2 stays within the top's 2%,
+with 0.13 points left on VDD, and with the partition's 0.21% and 0.18% the two levels add to 2.08%
+and 1.87%, under 3%. It is above the 1.8% that was set as a margin for taking it.
+
+Three cut rows (M6 pads 0.192 um) were to be tried only if two rows stayed under 1.8%. Its grid
+was built but not read by sign-off. The router has not run over either grid, so whether two rows
+clear the router's M6 violations in the channels is not known, and current density was not
+judged.

@@ -12,8 +12,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $upper_spacing -pi
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $upper_spacing -pitch $m9_pitch -offset $upper_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-# the kit's default via arrays above M6 break the cut spacing rules
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch 0.08
+# The kit's default via arrays above M6 break the cut spacing rules. The channels' stacks are
+# held to three cut rows, since a stack as tall as the M8 strap holds eight M6 tracks at every
+# crossing, and the router's last violations in the channels lay against those pads. They carry
+# only the channel cells' current (VDD 1.71% against 1.67%, run ir-r3).
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch 0.08 -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # via stacks from M8 onto the partitions' M5 straps

@@ -135,6 +135,8 @@ ir-c   7                      0.512        1.67%   1.69%   VDD g_part[1].u_part 
                                                            VSS g_part[6].u_part (94.3, 290.4)
 ir-r2  2                      0.112        1.87%   1.69%   VDD clkbuf_drop_66_344_2 (264.0, 7.8),
                                                            VSS g_part[6].u_part (94.3, 290.4)
+ir-r3  3                      0.192        1.71%   1.69%   VDD clkbuf_drop_66_344_2 (264.0, 7.8),
+                                                           VSS g_part[6].u_part (94.3, 290.4)
 =====  =====================  ===========  ======  ======  ======================================
 
 Locations are in um. The worst drop on each rail, split between the partitions' supply pins and
@@ -145,6 +147,7 @@ run    VDD, partitions      VDD, top cells       VSS, partitions      VSS, top c
 =====  ===================  ===================  ===================  ===================
 ir-c   11.71 mV             10.46 mV             11.86 mV             8.70 mV
 ir-r2  11.71 mV             13.07 mV             11.86 mV             11.02 mV
+ir-r3  11.71 mV             11.99 mV             11.86 mV             10.03 mV
 =====  ===================  ===================  ===================  ===================
 
 The partitions' nodes do not move, because their current still comes down their own stacks, so the
@@ -155,7 +158,8 @@ partition 1, which was already the top's worst VDD cell in ir-c. ir-r2 stays wit
 with 0.13 points left on VDD, and with the partition's 0.21% and 0.18% the two levels add to 2.08%
 and 1.87%, under 3%. It is above the 1.8% that was set as a margin for taking it.
 
-Three cut rows (M6 pads 0.192 um) were to be tried only if two rows stayed under 1.8%. Its grid
-was built but not read by sign-off. The router has not run over either grid, so whether two rows
-clear the router's M6 violations in the channels is not known, and current density was not
-judged.
+Three cut rows (M6 pads 0.192 um) were then read the same way (run ir-r3, its own scratch clone,
+4 threads): VDD 1.71% and VSS 1.69%, the top cells' drop 1.5 mV and 1.3 mV above ir-c's. The flow
+takes three rows (flow/pdn_top.tcl). Its pads hold three M6 tracks where the old ones held eight,
+and the router's last five violations in make-signoff-3 include three M6 spacing hits against
+such pads. The router has not yet run over this grid, and current density was not judged.

@@ -64,3 +64,55 @@ overflowed gcells                          0                   0
 
 What the grid change does to the IR drop, and to the router's passes in the piles, has not been
 run; it is not in the flow.
+
+make-signoff-3: the route stage on the top's own wire RC, routed
+----------------------------------------------------------------
+
+``make THREADS=8 signoff`` ran in a clean clone of 06f14e2, which carries the route stage's RC
+scaling (rc3) and the drops staged every 70 um (dr1). The partition's stages and the top's
+synthesis, floorplan and placement were copied from make-signoff-2's build, whose inputs had not
+changed, and make found them up to date; the partition's sign-off inside the call says SIGNOFF
+PASS again (signoff-part-12, 28 groups). The route stage gave dr1's figures exactly. The detailed
+route took 2 h 46 min at 8 threads (peak 21.7 GB) and ended with 5 violations::
+
+    28706 10906 9475 2795 1677 1255 1053 861 687 424 201 94 59 59 10 10 6 6 6 5 5
+
+All five lie in the same two piles as before, against the supply stacks beside the M5 straps at
+x 276.24, 281.64 and 503.04 um: three M6 spacing hits against the M6 pads of VSS stacks at y
+120.61 um, a short on M2 between net46414 and net51102 at (276.39, 120.53) um and a short on M4
+between VDD and net9495 at (503.18, 121.22) um. The grid now holds the channels' stacks to three
+cut rows (e296d2b), which the next route will show.
+
+=========================================  ===================  ===================
+figure (extracted, flow's reports)         make-signoff-2       make-signoff-3
+=========================================  ===================  ===================
+router violations                          39                   5
+setup WNS at SS, routed                    -27.7 ps             -24.9 ps
+hold WNS at FF, routed                     -26.9 ps             -27.3 ps
+endpoints under 15 ps of hold, routed      360                  249
+slew violations, routed                    48                   12
+cells swapped by the ECO                   621                  431
+setup WNS at SS after the ECO              +4.2 ps              +5.9 ps
+hold WNS at FF after the ECO               -0.1 ps              +0.3 ps
+endpoints under 15 ps of hold after it     91                   45
+slew violations after it                   24                   6
+data pins over 100 ps after it             2,830                1,558
+=========================================  ===================  ===================
+
+The scaled RC halved the data pins over 100 ps on the extraction and cut the pins over 150 ps
+from 24 to 6, but 1,558 pins remain over the 100 ps that the route stage aims at, against the
+1,410 cells (3% of 47,014) that Stepping B may change at the top.
+
+Its sign-off (signoff-top-9) passes size, structure, equiv, design, crossings, bench, placement,
+coverage, rtl, gatesim, grid, parasitics, corners, power, macros, ir (1.67% on VDD and 1.69% on
+VSS), exceptions, clocks (port skew within 58.8 ps), constrained and sdc, and slack, whose
+pending row had nothing left to hold: setup +5.4 ps at SS, hold +0.3 ps at FF (``deq_desc[311]``
+into ``commit_length[69]``), +7.9 ps at SS and +8.5 ps at TT, in both modes. Open:
+
+=============  =================================================================================
+group          make-signoff-3 at sign-off
+=============  =================================================================================
+electrical     6 data pins over 150 ps at SS, 3 at TT and FF (worst ``place31954/A``, 174.9 ps)
+routing        5 rule hits, 2 of them shorts, at the router's violations
+lvs            2 shorts (VDD to net9495, net46414 to net51102), at the router's shorts
+=============  =================================================================================

@@ -25,7 +25,8 @@ Figures
 
 Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-11 (the
 ECO stage on make-part-2, the partition that signs off, with the flow of 78d73d8 and c397189) and
-signoff-b-part-11 (sign-off on its finished layout).
+signoff-b-part-11 (sign-off on its finished layout). Top run: stepb-top-3 (the stage's extract
+and repair phases on make-signoff-3, the top of record, which stop on the cell budget).
 
 .. list-table::
    :header-rows: 1
@@ -39,24 +40,26 @@ signoff-b-part-11 (sign-off on its finished layout).
      - 3% of the base's cells (1,504 of 50,148; the locked goal is 1,531)
      - 1,237 by sign-off's count: 718 added and 82 resized in the repair, 455 flavour swaps
        after the route, none moved or removed
-     - not yet measured
+     - 1,458 in the repair (959 added, 499 resized) of 1,410 allowed (3% of 47,014), where the
+       stage stops (stepb-top-3), fails
    * - data pins over 100 ps at SS
      - none
      - 1,432 on the base; none on the repair's estimates, 26 after the route, 12 after the
        swaps (worst 109.5 ps), fails
-     - not yet measured
+     - 1,558 on the base; 88 on the repair's estimates, fails
    * - setup at SS
      - not negative
      - +10.4 ps on the base; -32.2 ps after the route, +4.1 ps after the swaps
-     - not yet measured
+     - +5.9 ps on the base and on the repair's estimates
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
      - +2.4 / +10.7 / +17.7 ps
-     - not yet measured
+     - -4.7 ps at FF and +4.1 ps at SS on the base; +2.5 ps at FF and +23.4 ps at SS on the
+       repair's estimates
    * - hold buffers, share of standard-cell area
      - 8%
      - 3.52%, 3,613 buffers, all of them the base's
-     - not yet measured
+     - 4.83% on the repair's netlist, 3,703 buffers (3,663 of them the base's)
    * - equivalence with the base netlist
      - proved
      - proved
@@ -86,8 +89,11 @@ nets' double-width wires by blockages. The free nets of 40 um or more get a 10% 
 their drivers sized up first and the rest buffered. In stepb-part-10, with buffers alone, that
 margin met the slew limit but crowded the band, where the route ended with 83 violations. Sized
 drivers crowd it less, but their nets are routed afresh and three nets broke the limit. The run
-record of Stepping B gives the runs and what was not tried. The top's stage has had one trial
-(stepb-top-1), on make-signoff-1's top, now the top of record. Its base had 3,339 data pins over
-100 ps on 1,944 nets, each of which needs a changed cell, against 1,348 cells allowed, so the
-top's base must meet 100 ps on its routed wires before the top can meet Stepping B within the
-budget (the run record of Stepping B, section "Stepping B on the top").
+record of Stepping B gives the runs and what was not tried. On the top of record (make-signoff-3)
+the stage's repair (stepb-top-3) changes 1,458 cells, 959 added and 499 resized, against the 1,410
+(3% of 47,014) that it may change, and stops there with 88 data pins still over 100 ps on its
+estimates, hold +2.5 ps at FF and hold buffers at 4.83% of the cell area. Its base leaves 1,558
+data pins over 100 ps on its extraction, each of which needs a changed cell, so the budget binds
+until the base's routed wires meet 100 ps (the run record of Stepping B, sections "Stepping B on
+the top" and "The top on make-signoff-3's base"). The top's route, swaps and sign-off have not
+run.

@@ -125,15 +125,14 @@ tree                planned at SS  measured                                     
 ==================  =============  ===================================================  ====================
 partition, clk      about 260 ps   240.6 ps mean and 257.6 ps at most at SS, 147.7 ps   make-part-2
                                    at most at FF, skew 43.4 ps at SS
-top, clk            about 500 ps   605.0 ps at SS, skew 143.3 ps                        own-checks-top-4
+top, clk            about 500 ps   565.5 ps at SS, skew 107.9 ps                        own-checks-top-6
 top, clk, tree      about 500 ps   479.9 ps mean and 579.4 ps at most at SS             make-top-1
 stage
-top, mgmt_clk       not planned    158.0 ps, skew 12.9 ps                               own-checks-top-4
+top, mgmt_clk       not planned    157.0 ps, skew 13.2 ps                               own-checks-top-6
 ==================  =============  ===================================================  ====================
 
-The top's figures come from make-signoff-1 (commit 22d14d9) and from make-top-1's tree stage.
-The flow since then (notch1, at the global route) reads 482.3 ps mean and 519.3 ps at most at SS,
-not yet on a routed top.
+The top's figures come from make-signoff-3 (commit 06f14e2), whose routed tree reads 499.2 ps
+mean and 565.5 ps at most at SS on the flow's extraction, and from make-top-1's tree stage.
 
 Resets
 ------
@@ -179,7 +178,11 @@ partition  1%      0.21% on VDD, 0.18% on VSS, fed at its M5 supply pins       s
 top        2%      4.20% on VSS and 4.04% on VDD with M8 1.6 um every 20 um    top-power-1
 top        2%      1.74% on VSS and 1.72% on VDD with the current grid,        m8w
                    built again on the same routed layout
-both       3%      no sum from one run yet
+top        2%      1.69% on VSS and 1.67% on VDD, routed over it               signoff-top-9
+top        2%      1.69% on VSS and 1.71% on VDD with the channels' stacks     ir-r3
+                   at three cut rows, built again on make-signoff-2's layout
+both       3%      1.87% on VSS and 1.88% on VDD, the two runs' sum            signoff-part-9,
+                                                                               signoff-top-9
 =========  ======  ==========================================================  ==============
 
 Sign-off's power run gives the partition 28.0 mW (signoff-part-9) and the top 263.1 mW in all,
@@ -204,8 +207,8 @@ top                         35                         mgmt_clk  86 flip-flops (
 
 The flow stitches the chains by location, and at the top again after the clock tree, leaf net by
 leaf net, keeping their ports, clocks and lengths. A partition chain shifts in about 19.8 us. The
-scan shift simulation passes on the partition's 4 chains (own-checks-part-4) and on the top's 36
-(own-checks-top-4, on make-signoff-1).
+scan shift simulation passes on the partition's 4 chains and on the top's 36 (own-checks-part-5
+and own-checks-top-6, on make-signoff-3).
 
 Views
 -----
@@ -274,10 +277,10 @@ Known limits
 
 The partition passes sign-off (signoff-part-9, SIGNOFF PASS) with setup +10.4 ps at SS and hold
 +11.6 ps at FF. Its setup rests on the SRAM's typical model and is an estimate. The top does not
-pass. Its layout of record, make-signoff-1 (commit 22d14d9), was built by make over the
-partition of record, and every top figure below comes from it unless another run is named. The
-flow has changed since (notch, clock pads and far chains, RC scaling at the route stage), and no
-routed top of it has been measured.
+pass. Its layout of record, make-signoff-3 (commit 06f14e2), was built by make over the
+partition of record, and every top figure below comes from it unless another run is named. Its
+setup (+5.4 ps at SS), hold (+0.3 ps at FF), port skew and IR drop pass sign-off. The flow has
+changed once since (the channels' supply stacks, e296d2b), not yet routed.
 
 .. list-table::
    :header-rows: 1
@@ -286,49 +289,36 @@ routed top of it has been measured.
    * - limit
      - figure
      - source
-   * - top hold at FF
-     - -9.2 ps on 5 of 15,605 endpoints (PFC inputs), met at SS and TT
-     - signoff-top-7
-   * - top port registers' skew
-     - 86.1 ps at SS on 32 of 2,808 port registers, against 58.8 ps
-     - signoff-top-7
    * - top clock tree
-     - clk skew 143.3 ps and insertion 605.0 ps at SS, against 60 ps and about 500 ps; 2 drop
-       stages at 88.3 and 84.5 ps at TT against 80 ps; register clock pins within 60 ps at TT
-     - own-checks-top-4, signoff-top-7
+     - clk skew 107.9 ps and insertion 565.5 ps at SS, against 60 ps and about 500 ps; every clock
+       tree pin under 80 ps at every corner
+     - own-checks-top-6
    * - top data transition
-     - 42 pins over 150 ps at SS
-     - signoff-top-7
+     - 6 pins over 150 ps at SS, 3 at TT and FF (worst 174.9 ps)
+     - signoff-top-9
    * - top routing and LVS
-     - 22 rule hits with 6 shorts in the router's result and 4 shorts in LVS, all in the strip
-       between partition 5 and the notch
-     - signoff-top-7
+     - 5 rule hits with 2 shorts in the router's result and 2 shorts in LVS, in the cell piles at
+       the pins of partitions 4 and 5, beside the supply stacks of the M5 straps
+     - signoff-top-9
    * - top DRC
-     - 2 rules beyond a stock block's (M4.AUX.3 and M5.W.3, 2 markers each)
-     - signoff-top-7
-   * - top IR drop
-     - 2.29% on VDD against 2%, 1.99% on VSS
-     - signoff-top-7
+     - 3 rules beyond a stock block's (M4.AUX.3, M4.S.1, M6.S.1) at the router's violations
+     - signoff-top-8, on make-signoff-2
    * - flat timing across both levels
-     - hold -9.2 ps at FF in func and -8.7 ps in shift, and in shift up to 16.2 ps worse than
-       either level alone
-     - own-checks-top-4
-   * - top on the current flow
-     - setup -5.2 ps, hold -1.1 ps and no overflow at the global route with the scaled RC,
-       before detailed routing
-     - rc3
+     - hold -6.9 ps at FF and -1.9 ps at TT, and in shift up to 20.7 ps worse than either level
+       alone
+     - own-checks-top-5, on make-signoff-2
    * - cell counts
      - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at
        the top against 14,000
      - make-part-2, top6
    * - Stepping B, partition
-     - no data pin over 100 ps, but 83 router violations beside a VSS stripe (13 LVS shorts, 9 DRC
-       markers); stepb-part-8 had one pin at 101.7 ps and 3 violations
-     - stepb-part-10, signoff-b-part-10
+     - 12 data pins over 100 ps after the swaps (worst 109.5 ps) and 34 router violations (30
+       rule hits, 6 LVS shorts, 2 DRC markers); setup and hold met, 1,237 cells changed
+     - stepb-part-11, signoff-b-part-11
    * - Stepping B, top
-     - 3,339 data pins over 100 ps in the base against 1,348 cells that the ECO may change; no
-       routed Stepping B top, so its views cannot be built
-     - stepb-top-1, Stepping B ECO record
+     - 1,558 data pins over 100 ps in the base; the repair changes 1,458 cells against the 1,410
+       that the ECO may change and stops, so no routed Stepping B top and no views
+     - stepb-top-3, Stepping B ECO record
    * - SRAM timing
      - typical model only, derated by 10% at every corner, so every figure through the SRAM
        is an estimate

@@ -845,6 +845,13 @@ meets setup (+23.8 ps, trial grid3), and the drop is 1.74%, within the top's 2%.
 0.6 um every 4.8 um and M9 at its widest, 2 um every 10 um. The bumps stay at 40 um along a row for each rail, and each feeds every strap of its rail
 under its 16 um pad.
 
+In the channels and margins the stacks from M5 to M8 carry only the top's own cells' current, and
+they are held to three cut rows, whose M6 pads are 192 nm high and hold three M6 tracks instead of
+eight. The router's last violations on the routed top lay against the taller pads in the cell
+piles at the partitions' pins (make-signoff-3). Built again on a routed top, the grid with these
+stacks reads 1.71% on VDD against 1.67% (run ir-r3), since each partition's current still comes
+down its own stacks.
+
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add.
 
 ======================  ======  ==============================================================

@@ -304,9 +304,10 @@ changed once since (the channels' supply stacks, e296d2b), not yet routed.
      - 3 rules beyond a stock block's (M4.AUX.3, M4.S.1, M6.S.1) at the router's violations
      - signoff-top-8, on make-signoff-2
    * - flat timing across both levels
-     - hold -6.9 ps at FF and -1.9 ps at TT, and in shift up to 20.7 ps worse than either level
-       alone
-     - own-checks-top-5, on make-signoff-2
+     - setup -4.2 ps at SS into a partition's register port; hold -9.8 ps at FF from a partition
+       output, up to 20.5 ps worse than either level alone, since the partition's views carry
+       output arcs with its own late derate and the top derates them again
+     - own-checks-top-6
    * - cell counts
      - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at
        the top against 14,000

@@ -116,3 +116,28 @@ electrical     6 data pins over 150 ps at SS, 3 at TT and FF (worst ``place31954
 routing        5 rule hits, 2 of them shorts, at the router's violations
 lvs            2 shorts (VDD to net9495, net46414 to net51102), at the router's shorts
 =============  =================================================================================
+
+The own checks ran beside the sign-off, with make's own targets in the same clone and build
+(own-checks-part-5 and own-checks-top-6, 4 threads), since make runs them only after the top's
+sign-off: scan shift (4 and 36 chains), the four-state reset check, clock slew (the top's worst
+clock tree pin 72.1 ps at SS, 63.3 ps at TT, 60.8 ps at FF, none over 80 ps), the partition's
+targets, the floorplan check of both levels, bump currents and coverage pass. The top's targets
+fail on the clock (clk skew 107.9 ps at SS and 84.6 ps at FF against 60, insertion 565.5 ps at SS
+against 350), and flat timing fails::
+
+    worst setup func  slow        -4.2 ps  cfg_wdata[6]$_DFF_P_/QN -> g_part[2].u_part/u_regs.write_data[6]$_DFF_P_/D
+    worst hold  func  fast        -9.8 ps  g_part[6].u_part/arr_drop_handle[34]$_DFF_P_/QN -> arr_drop_handle[286]$_DFF_P_/D
+    flat timing: FAIL shift slow: flat hold -0.1 ps is 20.5 ps worse than either level alone, more than 10 ps
+
+The hold path shows why the levels disagree. In the flat run at FF, partition 6's clock pin is
+reached at 177.2 ps and the output ``arr_drop_handle[34]`` at 365.9 ps, 188.7 ps with the early
+derate of 0.95 on every cell and net inside. The partition's fast view gives that arc as 208.3 ps
+at the same load: the views are written with the partition's own constraints, whose late derate
+of 1.05 is in force, and 208.3 / 188.7 is 1.105, the ratio of the late to the early derate. The top
+then derates the arc again (0.95 early, 1.05 late), so a hold check from a partition output reads
+about 10 ps better than flat and a setup check about 10 ps worse. Input checks, whose constraint
+holds the partition's inner clock and data paths with their own early and late derates, are not
+touched by the top's cell derates. A view with one arc per edge cannot carry both the early and
+the late delay, so the choice is between views written without the partition's derates, which
+put the top's derates on the output arcs as flat timing does but lose the inner OCV of the input
+checks, and a margin at the top for the partition outputs' hold. Neither has been tried.

@@ -93,9 +93,9 @@ both levels, scan stitched by location at both levels, the floorplan check, and 
 built by `make` from a clean clone in about an hour (make-part-2; its threshold-voltage ECO took
 setup from -23.4 to +10.4 ps on the extracted route with 1,253 swaps) and signed off
 (signoff-part-9, SIGNOFF PASS), with every own check that applies to it passing. On the top of
-make-signoff-3, sign-off's slack, clocks (port skew), IR, levels and 17 other groups pass, and so
-do the own scan shift (36 of 36 chains), four-state reset, clock slew (every clock tree pin under
-80 ps at every corner and mode) and floorplan checks.
+make-signoff-3, sign-off's slack, clocks (port skew), IR and 17 other groups pass, and so do the
+own scan shift (36 of 36 chains), four-state reset, clock slew (every clock tree pin under 80 ps
+at every corner and mode), floorplan, bump current and coverage checks.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 - the top's router leaves 5 violations in make-signoff-3 (5 rule hits, 2 shorts, 2 LVS shorts),
@@ -107,9 +107,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   over the 100 ps that the route stage aims at;
 - the top's clock against the plan: clk skew 107.9 ps and insertion 565.5 ps at SS against 60 and
   about 500, set by the partition pins' lead;
-- flat timing on make-signoff-2 failed on hold (-6.9 ps at FF across partition 3's
-  arr_drop_handle outputs) and found flat hold up to 20.7 ps worse than either level alone in
-  shift mode;
+- flat timing on make-signoff-3 fails (hold -9.8 ps at FF from partition 6's arr_drop_handle
+  outputs, setup -4.2 ps at SS into partition 2's register port), with flat hold up to 20.5 ps
+  worse than either level alone: the partition's views carry output arcs with its own late
+  derate, which the top derates again;
+- the top's own targets check fails on the clock (above); the IR sum of both levels is read
+  from the two sign-off reports once the top's sign-off has written its report;
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count
   (the plan derives the size from the flip-flops);
 - Stepping B: see the table above and [doc/eco_record.rst](doc/eco_record.rst); at the top the

@@ -181,12 +181,12 @@ top        2%      1.74% on VSS and 1.72% on VDD with the current grid,        m
 top        2%      1.69% on VSS and 1.67% on VDD, routed over it               signoff-top-9
 top        2%      1.69% on VSS and 1.71% on VDD with the channels' stacks     ir-r3
                    at three cut rows, built again on make-signoff-2's layout
-both       3%      1.87% on VSS and 1.88% on VDD, the two runs' sum            signoff-part-9,
-                                                                               signoff-top-9
+both       3%      1.876% on VSS and 1.886% on VDD, added by the own sum       own-checks-top-6
+                   check from both sign-off reports
 =========  ======  ==========================================================  ==============
 
-Sign-off's power run gives the partition 28.0 mW (signoff-part-9) and the top 263.1 mW in all,
-each partition counted with the 28.71 mW of its own run of that time (top-power-1). Both rest on
+Sign-off's power run gives the partition 28.0 mW (signoff-part-9) and the top 248.4 mW in all,
+each partition counted with the 28.02 mW of its own run (signoff-top-9). Both rest on
 the SRAM's typical model and are estimates.
 
 Scan
@@ -301,8 +301,8 @@ changed once since (the channels' supply stacks, e296d2b), not yet routed.
        the pins of partitions 4 and 5, beside the supply stacks of the M5 straps
      - signoff-top-9
    * - top DRC
-     - 3 rules beyond a stock block's (M4.AUX.3, M4.S.1, M6.S.1) at the router's violations
-     - signoff-top-8, on make-signoff-2
+     - one rule beyond a stock block's (M4.AUX.3, 2 markers) at the router's M4 short
+     - signoff-top-9
    * - flat timing across both levels
      - setup -4.2 ps at SS into a partition's register port; hold -9.8 ps at FF from a partition
        output, up to 20.5 ps worse than either level alone, since the partition's views carry

@@ -115,13 +115,19 @@ group          make-signoff-3 at sign-off
 electrical     6 data pins over 150 ps at SS, 3 at TT and FF (worst ``place31954/A``, 174.9 ps)
 routing        5 rule hits, 2 of them shorts, at the router's violations
 lvs            2 shorts (VDD to net9495, net46414 to net51102), at the router's shorts
+drc            M4.AUX.3, 2 markers at (503.18, 121.22) um, at the router's M4 short (the deck on
+               389 of the die's 1,944 windows)
+record         its figures differ from those in runs/signoff.csv, written by an earlier run
 =============  =================================================================================
+
+Mutants, levels and goals pass as well.
 
 The own checks ran beside the sign-off, with make's own targets in the same clone and build
 (own-checks-part-5 and own-checks-top-6, 4 threads), since make runs them only after the top's
 sign-off: scan shift (4 and 36 chains), the four-state reset check, clock slew (the top's worst
 clock tree pin 72.1 ps at SS, 63.3 ps at TT, 60.8 ps at FF, none over 80 ps), the partition's
-targets, the floorplan check of both levels, bump currents and coverage pass. The top's targets
+targets, the floorplan check of both levels, bump currents, coverage and the IR sum (1.886% on VDD
+and 1.876% on VSS, read from both sign-off reports after the top's sign-off) pass. The top's targets
 fail on the clock (clk skew 107.9 ps at SS and 84.6 ps at FF against 60, insertion 565.5 ps at SS
 against 350), and flat timing fails::
 

@@ -39,7 +39,9 @@ partitions, M7 (pink) across them. Earlier pictures: make-signoff-2
   Its detailed route left 5 violations (39 in make-signoff-2). Its sign-off (signoff-top-9) passes
   slack (setup +5.4 ps at SS, hold +0.3 ps at FF), clocks with port skew, IR (1.67% on VDD, 1.69%
   on VSS) and 17 more groups, and misses electrical (6 data pins over 150 ps at SS, worst
-  174.9 ps), routing (5 rule hits, 2 shorts) and lvs (2 shorts). Every router violation lies in
+  174.9 ps), routing (5 rule hits, 2 shorts), lvs (2 shorts), drc (one rule beyond a stock
+  block's, 2 markers at the router's M4 short) and record (its figures are not yet written to
+  runs/signoff.csv). Every router violation lies in
   the cell piles at partition 4's and 5's pins, beside the supply stacks of the M5 straps.
 
 What changed from make-signoff-2 to -3, judged first at the global route
@@ -73,9 +75,9 @@ checks on that layout (own-checks-top-6).
 | max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: no data pin over 150 ps (worst 131.8 ps at SS), every clock tree pin at or under 69.5 ps at SS; top: 6 data pins over 150 ps at SS, 3 at TT and FF (worst 174.9 ps), 1,558 over 100 ps; every clock tree pin at or under 72.1 ps at SS, 63.3 at TT and 60.8 at FF | signoff-part-9, own-checks-top-6, signoff-top-9, make-signoff-3 |
 | Vt mix | SLVT at most 25% of cells | partition 4.5% of 50,148 cells; top 8.8% of 47,014 | own-checks-part-4, own-checks-top-6 |
 | partition outline | 1.6:1 at 52% starting utilization | core 160.272 x 100.170 um (1.600), fixed at its RTL-freeze size; 52.6% at the start for the current netlist; die 16,337 um2 against the goal of 16,400 | make-part-2, signoff-part-9 |
-| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean; top routed on M2-M7: 5 router violations, 2 of them shorts, at the supply stacks beside the M5 straps in two cell piles; LVS 2 shorts there | make-part-2, signoff-part-9, make-signoff-3, signoff-top-9 |
+| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean; top routed on M2-M7: 5 router violations, 2 of them shorts, at the supply stacks beside the M5 straps in two cell piles; LVS 2 shorts there; DRC one rule beyond a stock block's (M4.AUX.3, 2 markers) at the M4 short | make-part-2, signoff-part-9, make-signoff-3, signoff-top-9 |
 | channels | at most 12 um | 11.88 um between columns, 11.07 um between rows | own-checks-top-6 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% VDD, 0.18% VSS (fed over its M5 pins); top 1.67% VDD and 1.69% VSS, which with the partition's sum to 1.88% and 1.87% | signoff-part-9, signoff-top-9 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% VDD, 0.18% VSS (fed over its M5 pins); top 1.67% VDD and 1.69% VSS; the own sum check passes at 1.886% and 1.876% | signoff-part-9, signoff-top-9, own-checks-top-6 |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
 | size | about 23,000 cells per partition, 14,000 at the top (the specification's estimate); the plan derives 40,500 and 17,100 from the flip-flops each unit needs | 42,345 per partition and 17,251 at the top (synthesis, mapped without ABC's AIG rewriting; 40,483 and 17,105 before); 50,148 placed in the partition, 47,014 at the top | make-part-2, top6, make-signoff-3 |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-9, mutants-3 |
@@ -95,10 +97,11 @@ setup from -23.4 to +10.4 ps on the extracted route with 1,253 swaps) and signed
 (signoff-part-9, SIGNOFF PASS), with every own check that applies to it passing. On the top of
 make-signoff-3, sign-off's slack, clocks (port skew), IR and 17 other groups pass, and so do the
 own scan shift (36 of 36 chains), four-state reset, clock slew (every clock tree pin under 80 ps
-at every corner and mode), floorplan, bump current and coverage checks.
+at every corner and mode), floorplan, IR sum, bump current and coverage checks.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- the top's router leaves 5 violations in make-signoff-3 (5 rule hits, 2 shorts, 2 LVS shorts),
+- the top's router leaves 5 violations in make-signoff-3 (5 rule hits, 2 shorts, 2 LVS shorts,
+  one DRC rule with 2 markers),
   all in the cell piles at the pins of partitions 4 and 5 in the row channel between the first and
   second rows, beside the supply stacks of the M5 straps; the channels' stacks now have three cut
   rows (e296d2b), not yet routed ([runs/top-route.rst](runs/top-route.rst), "Where the router's
@@ -111,8 +114,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   outputs, setup -4.2 ps at SS into partition 2's register port), with flat hold up to 20.5 ps
   worse than either level alone: the partition's views carry output arcs with its own late
   derate, which the top derates again;
-- the top's own targets check fails on the clock (above); the IR sum of both levels is read
-  from the two sign-off reports once the top's sign-off has written its report;
+- the top's sign-off figures are not yet written to runs/signoff.csv, which sign-off's record
+  group compares (they are written with `--record` on the layout that passes);
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count
   (the plan derives the size from the flip-flops);
 - Stepping B: see the table above and [doc/eco_record.rst](doc/eco_record.rst); at the top the

@@ -36,13 +36,14 @@ partitions, M7 (pink) across them. Earlier pictures: make-signoff-2
 - Top: its layout of record is make-signoff-3, built by `make THREADS=8 signoff` in a clean clone
   of commit 06f14e2, with the partition's stages and the top's synthesis, floorplan and placement
   copied from make-signoff-2's build, whose inputs had not changed (make found them up to date).
-  Its detailed route left 5 violations (39 in make-signoff-2). Its sign-off (signoff-top-9) passes
-  slack (setup +5.4 ps at SS, hold +0.3 ps at FF), clocks with port skew, IR (1.67% on VDD, 1.69%
-  on VSS) and 17 more groups, and misses electrical (6 data pins over 150 ps at SS, worst
+  Its detailed route left 5 violations (39 in make-signoff-2). Its sign-off (signoff-top-9) passes 23
+  groups, clocks with port skew and IR (1.67% on VDD, 1.69% on VSS) among them; slack has no miss
+  left (setup +5.4 ps at SS, hold +0.3 ps at FF) and failed only on its pending row, since removed.
+  It misses electrical (6 data pins over 150 ps at SS, worst
   174.9 ps), routing (5 rule hits, 2 shorts), lvs (2 shorts), drc (one rule beyond a stock
   block's, 2 markers at the router's M4 short) and record (its figures are not yet written to
   runs/signoff.csv). Every router violation lies in
-  the cell piles at partition 4's and 5's pins, beside the supply stacks of the M5 straps.
+  the cell piles at the pins of partitions 4 and 5, beside the supply stacks of the M5 straps.
 
 What changed from make-signoff-2 to -3, judged first at the global route
 ([runs/top-route.rst](runs/top-route.rst)): the route stage scales the kit's layer RC to the top's
@@ -95,9 +96,9 @@ both levels, scan stitched by location at both levels, the floorplan check, and 
 built by `make` from a clean clone in about an hour (make-part-2; its threshold-voltage ECO took
 setup from -23.4 to +10.4 ps on the extracted route with 1,253 swaps) and signed off
 (signoff-part-9, SIGNOFF PASS), with every own check that applies to it passing. On the top of
-make-signoff-3, sign-off's slack, clocks (port skew), IR and 17 other groups pass, and so do the
-own scan shift (36 of 36 chains), four-state reset, clock slew (every clock tree pin under 80 ps
-at every corner and mode), floorplan, IR sum, bump current and coverage checks.
+make-signoff-3, 23 of sign-off's groups pass, clocks (port skew) and IR among them, and slack
+has no miss left. The own scan shift (36 of 36 chains), four-state reset, clock slew (every clock tree pin under 80 ps
+at every corner and mode), floorplan, IR sum, bump current and coverage checks pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 - the top's router leaves 5 violations in make-signoff-3 (5 rule hits, 2 shorts, 2 LVS shorts,

@@ -115,12 +115,15 @@ $(PART)/vt_eco/vt_eco.odb: $(PART)/vt_eco/inputs.hash
 	$(call run,$(OPENROAD) flow/vt_apply.tcl,uster_part,vt_apply)
 
 $(PART)/final/inputs.hash: $(PART)/vt_eco/vt_eco.odb FORCE
-	$(call hash_inputs,$< flow/final.tcl flow/final_views.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+	$(call hash_inputs,$< flow/final.tcl flow/final_views.tcl scripts/view_bounds.py flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/final/final.gds: $(PART)/final/inputs.hash
 	$(call run,$(OPENROAD) flow/final.tcl,uster_part,final)
-	$(call run,CORNER=slow $(OPENROAD) flow/final_views.tcl,uster_part,final_view_slow)
-	$(call run,CORNER=typical $(OPENROAD) flow/final_views.tcl,uster_part,final_view_typical)
-	$(call run,CORNER=fast $(OPENROAD) flow/final_views.tcl,uster_part,final_view_fast)
+	@echo "uster_part: final_views"
+	@pids=""; for corner in slow typical fast; do \
+	  LEVEL=uster_part OUT=$(PART) PART=$(PART) CORNER=$$corner $(OPENROAD) flow/final_views.tcl \
+	    > $(PART)/logs/final_view_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -20 $(PART)/logs/final_view_*.log; exit 1; fi
 	$(call run,STAGE=final $(GUI) flow/image.tcl,uster_part,final_image)
 
 # top
@@ -244,7 +247,7 @@ ci-top-synth: synth-top
 	@mkdir -p $(CI) && touch $(CI)/$@.passed
 # each of the project's own checks seen to fail on a bad input
 ci-selftests: $(PART)/synth/synth.v
-	$(MAKE) --no-print-directory scan-shift-selftest xcheck-selftest hold-share-selftest
+	$(MAKE) --no-print-directory scan-shift-selftest xcheck-selftest hold-share-selftest view-bounds-selftest
 	@mkdir -p $(CI) && touch $(CI)/$@.passed
 ci-early:
 	signoff run signoff/uster_part.toml --early $(PART)/place/place.odb --out $(CI)/uster_part.early

@@ -253,6 +253,14 @@ and which keep the ``BUFx4_ASAP7_75t_R`` driver on the partition's data inputs. 
 the functional mode only. The SRAM has a typical model only, which the flow reads at every corner
 with a 10% derate, so every arc through an SRAM in the slow and fast views is an estimate.
 
+The partition's views that the top's flow and sign-off read are not write_timing_model's own
+(``uster_part_CORNER_model.lib``), which leave out the derates, give each output the arc of its
+slowest path and each input a scalar check. The final stage measures every port again and writes
+a late view, with each output at its latest arrival, and an early view, with each output at its
+earliest, both with setup and hold checks under the derates as tables over the input transition.
+The top reads the late view at SS and the early view at TT and FF; flat timing reads both at every
+corner. The hand-off's Liberty views are still written by write_timing_model alone.
+
 The flat constraints need the level's netlist, because each port delay refers to a register clock
 pin inside the level, picked at the mean clock arrival of the extracted layout. The top's views are
 written over the partitions' views of the same stepping, so the top's timing model covers no path
@@ -305,8 +313,10 @@ changed once since (the channels' supply stacks, e296d2b), not yet routed.
      - signoff-top-9
    * - flat timing across both levels
      - setup -4.2 ps at SS into a partition's register port; hold -9.8 ps at FF from a partition
-       output, up to 20.5 ps worse than either level alone, since the partition's views carry
-       output arcs with its own late derate and the top derates them again
+       output, up to 20.5 ps worse than either level alone, since write_timing_model's views
+       hold no derates, one arc per output and scalar input checks; the bounded views now written
+       by the final stage read within 2 ps of flat on the same layout (views-2), and no layout
+       has been built over them yet
      - own-checks-top-6
    * - cell counts
      - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at

@@ -5,7 +5,7 @@ CHECKS := build/checks
 STA := sta -no_init -no_splash -threads 1 -exit
 
 .PHONY: check-clock-slew-part check-clock-slew-top check-targets-part check-targets-top check-ir-sum flat-timing \
-	checks-selftest clock-slew-selftest targets-selftest ir-sum-selftest flat-timing-selftest
+	checks-selftest clock-slew-selftest targets-selftest ir-sum-selftest flat-timing-selftest view-bounds-selftest
 
 check-clock-slew-part:
 	LEVEL=uster_part OUT=$(PART) THREADS=1 CHECK_DIR=$(CHECKS)/uster_part $(OPENROAD) scripts/check_clock_slew.tcl
@@ -87,3 +87,20 @@ flat-timing-selftest:
 	  FLAT_DIR=$(SELFTEST)/flat FLAT_VIEWS=flat FLAT_MODES=func FLAT_CORNERS=slow \
 	  PART_NETLIST=tests/cases/flat_timing/no_partition.v PART_SPEF=$(SELFTEST_PART_SPEF) \
 	  TOP_NETLIST=$(SELFTEST_TOP_NETLIST) TOP_SPEF=$(SELFTEST_TOP_SPEF) $(STA) scripts/flat_timing.tcl)
+
+# the partition's views from a small model: the early arcs at the early arrivals and the checks as
+# tables, then figures without the output's arrivals
+VIEW_CASES := tests/cases/view_bounds
+view-bounds-selftest:
+	@mkdir -p $(SELFTEST)
+	@python3 scripts/view_bounds.py --model $(VIEW_CASES)/model.lib --figures $(VIEW_CASES)/figures.ports --load 5.76 \
+	  --late $(SELFTEST)/view_late.lib --early $(SELFTEST)/view_early.lib > $(SELFTEST)/view_bounds.log 2>&1 \
+	  || { cat $(SELFTEST)/view_bounds.log; echo "$@: FAIL, the views were not written"; exit 1; }
+	@grep -q 'values("188.00000, 190.00000, 194.00000")' $(SELFTEST)/view_early.lib \
+	  && grep -q 'values("201.00000, 203.00000, 207.00000")' $(SELFTEST)/view_late.lib \
+	  && grep -q 'index_1("13.00000, 31.00000, 64.00000")' $(SELFTEST)/view_late.lib \
+	  || { echo "$@: FAIL, the views do not hold the figures"; exit 1; }
+	@echo "$@: pass, the views hold the figures"
+	$(call must_fail,$(SELFTEST)/view_bounds_missing.log,^view_bounds: FAIL no figures for 1 timed pins,an output without figures,\
+	  python3 scripts/view_bounds.py --model $(VIEW_CASES)/model.lib --figures $(VIEW_CASES)/no_output.ports --load 5.76 \
+	  --late $(SELFTEST)/view_late_missing.lib --early $(SELFTEST)/view_early_missing.lib)

@@ -28,7 +28,7 @@ proc view_inputs {view corner mode} {
   lappend files $sram_lib
   switch $view {
     flat { lappend files $top_netlist $top_spef $part_netlist $part_spef $constraints/$top.$mode.sdc }
-    top { lappend files $top_netlist $top_spef $part_views/${partition}_$corner.lib $constraints/$top.$mode.sdc }
+    top { lappend files $top_netlist $top_spef $part_views/${partition}_${corner}_late.lib $part_views/${partition}_${corner}_early.lib $constraints/$top.$mode.sdc }
     part { lappend files $part_netlist $part_spef $constraints/$partition.$mode.sdc }
   }
   if {$extra_sdc ne ""} { lappend files $extra_sdc }
@@ -186,7 +186,11 @@ suppress_msg 1212 1111
 # the constraints are written.
 foreach lib [kit_libs [dict get {slow SS typical TT fast FF} $corner]] { read_liberty $lib }
 read_liberty $sram_lib
-if {$view eq "top"} { read_liberty $part_views/${partition}_$corner.lib }
+# the partition's late view serves setup and its early view hold
+if {$view eq "top"} {
+  read_liberty -max $part_views/${partition}_${corner}_late.lib
+  read_liberty -min $part_views/${partition}_${corner}_early.lib
+}
 
 if {$view in {flat top}} { read_verilog $top_netlist }
 if {$view in {flat part}} { read_verilog $part_netlist }

@@ -112,9 +112,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the top's clock against the plan: clk skew 107.9 ps and insertion 565.5 ps at SS against 60 and
   about 500, set by the partition pins' lead;
 - flat timing on make-signoff-3 fails (hold -9.8 ps at FF from partition 6's arr_drop_handle
-  outputs, setup -4.2 ps at SS into partition 2's register port), with flat hold up to 20.5 ps
-  worse than either level alone: the partition's views carry output arcs with its own late
-  derate, which the top derates again;
+  outputs, setup -4.2 ps at SS into partition 2's register port), because the partition's views
+  from write_timing_model carry no derates, one arc per output (its slowest path) and scalar input
+  checks, so the top read hold up to 20.5 ps better than flat. The final stage now writes bounded
+  views from measured port figures, with which the top alone reads within 2 ps of flat timing
+  on make-signoff-3 ([runs/partition-views.rst](runs/partition-views.rst)); no layout has been
+  built over them yet;
 - the top's sign-off figures are not yet written to runs/signoff.csv, which sign-off's record
   group compares (they are written with `--record` on the layout that passes);
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count

@@ -115,7 +115,7 @@ $(PART)/vt_eco/vt_eco.odb: $(PART)/vt_eco/inputs.hash
 	$(call run,$(OPENROAD) flow/vt_apply.tcl,uster_part,vt_apply)
 
 $(PART)/final/inputs.hash: $(PART)/vt_eco/vt_eco.odb FORCE
-	$(call hash_inputs,$< flow/final.tcl flow/final_views.tcl scripts/view_bounds.py flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+	$(call hash_inputs,$< flow/final.tcl flow/final_views.tcl flow/view_bounds.tcl scripts/view_bounds.py flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/final/final.gds: $(PART)/final/inputs.hash
 	$(call run,$(OPENROAD) flow/final.tcl,uster_part,final)
 	@echo "uster_part: final_views"

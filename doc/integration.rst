@@ -259,7 +259,8 @@ slowest path and each input a scalar check. The final stage measures every port 
 a late view, with each output at its latest arrival, and an early view, with each output at its
 earliest, both with setup and hold checks under the derates as tables over the input transition.
 The top reads the late view at SS and the early view at TT and FF; flat timing reads both at every
-corner. The hand-off's Liberty views are still written by write_timing_model alone.
+corner. The Stepping B partition's views are bounded the same way. The hand-off's Liberty views
+are still written by write_timing_model alone.
 
 The flat constraints need the level's netlist, because each port delay refers to a register clock
 pin inside the level, picked at the mean clock arrival of the extracted layout. The top's views are

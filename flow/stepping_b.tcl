@@ -1041,8 +1041,10 @@ if {$phase eq "views"} {
   set ::clock_tree_built 1
   set timing_view 1
   read_constraints $sdc
-  write_timing_model -library_name ${top}_$corner -cell_name $top $dir/${top}_$corner.lib
+  write_timing_model -library_name ${top}_$corner -cell_name $top $dir/${top}_${corner}_model.lib
   if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $dir/$top.lef }
+  source flow/view_bounds.tcl
+  write_bounded_views $dir $top $corner clk
   exit
 }
 

@@ -47,7 +47,9 @@ $(STEPB_PART)/routed.odb: $(STEPB_PART)/repaired.odb
 $(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/routed.odb
 	$(call stepb_phase,uster_part,swap,$(STEPB_BASE_PART))
 	$(call stepb_phase,uster_part,finish,$(STEPB_BASE_PART))
-$(STEPB_PART)/uster_part_slow.lib: $(STEPB_PART)/stepping_b.gds
+$(STEPB_PART)/views.hash: $(STEPB_PART)/stepping_b.gds FORCE
+	$(call hash_inputs,$< flow/stepping_b.tcl flow/view_bounds.tcl scripts/view_bounds.py)
+$(STEPB_PART)/uster_part_slow.lib: $(STEPB_PART)/views.hash
 	$(call run,CORNER=slow STEPB_PHASE=views $(OPENROAD) flow/stepping_b.tcl,uster_part,stepping_b_view_slow)
 	$(call run,CORNER=typical STEPB_PHASE=views $(OPENROAD) flow/stepping_b.tcl,uster_part,stepping_b_view_typical)
 	$(call run,CORNER=fast STEPB_PHASE=views $(OPENROAD) flow/stepping_b.tcl,uster_part,stepping_b_view_fast)

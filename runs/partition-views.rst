@@ -82,7 +82,11 @@ bounded views (16 under 0, 230 of them launched in a partition), against 48 with
 The top's hold repair will add buffers at those endpoints, which are the edge registers beside the
 partitions' pins. That was not yet run through the top's flow.
 
-Not done: the Stepping B stage writes its partition views with write_timing_model alone, and so
-does ``make handoff``. The figures take the clock port with an ideal edge, and the input tables are
+The measurement lives in ``flow/view_bounds.tcl``, which the Stepping B stage's views phase also
+sources, so that the top's Stepping B reads bounded views of the partition's ECO as well; the
+views phase is built again whenever those scripts change. Written again from the shared file, the
+slow corner's figures and views of views-2 came out byte for byte the same.
+
+Not done: ``make handoff`` still writes its partition views with write_timing_model alone. The figures take the clock port with an ideal edge, and the input tables are
 extended linearly beyond the transitions measured. The top's own view (written for hand-off only)
 was not measured.

@@ -372,7 +372,9 @@ below the clock gates. Pad buffers at each tap, set from measured arrivals in ro
 every cluster's mean arrival to one target. The 74 clock gates (sized to ``ICGx4``) and the
 eight partition clock pins are taken off the clock net and hang on the trunk by drops with pads
 of their own: a gate at the arrival that brings its bank to the free registers' mean, a
-partition pin at that mean less the clock tree path of its timing view. Partition 0's pin lies
+partition pin at that mean less the clock tree path of its timing view. Gates within 12 um of each
+other share one drop, tuned to their mean miss, since side by side gates with a chain each made
+piles of pads (4 chains of 9 buffers at (503, 122) um, 9 of 18 in the south margin). Partition 0's pin lies
 590 um of channel from the port and cannot come early enough even from the root, so the whole
 tree is set later by its miss: the insertion delay at SS is about 560 ps, above the 350 ps set
 above, while the port registers came within -28 and +64 ps of their mean at the tree stage

@@ -311,7 +311,7 @@ proc trunk_drop_build {name} {
     odb::dbInst_destroy $buffer
   }
   set iterm [dict get $drop iterm]
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  foreach member [dict get $drop members] { if {[$member getNet] ne "NULL"} { $member disconnect } }
   lassign [dict get $drop source] net arrival sx sy
   lassign [$iterm getAvgXY] ok px py
   set start [trunk_project $trunk_graph $sx $sy]
@@ -340,7 +340,7 @@ proc trunk_drop_build {name} {
     [$buffer findITerm Y] connect $from
     lappend buffers $buffer
   }
-  $iterm connect $from
+  foreach member [dict get $drop members] { $member connect $from }
   dict set trunk_drops $name buffers $buffers
   dict set trunk_drops $name stages $stages
 }
@@ -374,30 +374,61 @@ proc trunk_drop_source {name target} {
 }
 
 # Each item is {name iterm target_command error_command}: the target is the arrival the pin
-# should have; the error, how late the pin's registers come against where they should.
-proc trunk_hang {items rounds {master ""} {stage_um ""}} {
-  global trunk_drops trunk_pad_ps trunk_tolerance_ps trunk_buffer trunk_stage_um
+# should have; the error, how late the pin's registers come against where they should. Pins
+# within share_um of a group's first pin share its drop, which is tuned by their mean error, so
+# that gates placed side by side don't pile up a chain of pads each.
+proc trunk_hang {items rounds {master ""} {stage_um ""} {share_um 0.0}} {
+  global trunk_drops trunk_drop_leader trunk_pad_ps trunk_tolerance_ps trunk_buffer trunk_stage_um
   if {$master eq ""} { set master $trunk_buffer }
   if {$stage_um eq ""} { set stage_um $trunk_stage_um }
   if {![info exists trunk_drops]} { set trunk_drops [dict create] }
-  set index [dict size $trunk_drops]
+  set groups {}
   foreach item $items {
-    lassign $item name iterm target_command error_command
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    dict set trunk_drops $name [dict create iterm $iterm buffers {} offset 0.0 index $index \
-      error $error_command target $target_command master $master stage_um $stage_um]
+    lassign [[lindex $item 1] getAvgXY] ok x y
+    set joined 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gx gy members
+      if {[um [expr {abs($x - $gx) + abs($y - $gy)}]] <= $share_um} {
+        lset groups $g 2 [concat $members [list $item]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { lappend groups [list $x $y [list $item]] }
+  }
+  set index [dict size $trunk_drops]
+  foreach group $groups {
+    set members [lindex $group 2]
+    lassign [lindex $members 0] name iterm target_command error_command
+    if {[llength $members] > 1} { set error_command [list trunk_mean_error [lmap item $members {lindex $item 3}]] }
+    foreach item $members {
+      dict set trunk_drop_leader [lindex $item 0] $name
+      set member [lindex $item 1]
+      if {[$member getNet] ne "NULL"} { $member disconnect }
+    }
+    dict set trunk_drops $name [dict create iterm $iterm members [lmap item $members {lindex $item 1}] \
+      buffers {} offset 0.0 index $index error $error_command target $target_command master $master \
+      stage_um $stage_um]
     incr index
     trunk_drop_source $name [{*}$target_command]
     trunk_drop_build $name
   }
+  puts "trunk: [llength $items] pins on [llength $groups] drops"
   detailed_placement
   estimate_parasitics -placement
   trunk_tune [lmap item $items {lindex $item 0}] $rounds
 }
 
+proc trunk_mean_error {commands} {
+  set sum 0.0
+  foreach command $commands { set sum [expr {$sum + [{*}$command]}] }
+  return [expr {$sum / [llength $commands]}]
+}
+
 # rounds of pad changes on drops already built
 proc trunk_tune {names rounds} {
-  global trunk_drops trunk_pad_ps trunk_tolerance_ps
+  global trunk_drops trunk_drop_leader trunk_pad_ps trunk_tolerance_ps
+  set names [lsort -unique [lmap name $names {dict get $trunk_drop_leader $name}]]
   for {set round 0} {$round < $rounds} {incr round} {
     set worst 0.0
     set changed 0
@@ -459,6 +490,10 @@ set trunk_pad_um 3.0
 set trunk_pad_buffer BUFx4f_ASAP7_75t_SL
 set trunk_tolerance_ps 4.0
 set trunk_gate_master ICGx4_ASAP7_75t_R
+# Gates within this of each other share one drop. On make-signoff-3, 4 gates at (503, 122) um and
+# 9 in the south margin at x 262 to 282 um had a chain of 9 and of 18 cells each, and the first
+# pile lay under 2 of the router's 5 violations.
+set trunk_gate_share_um 12.0
 set trunk_block_buffer BUFx16f_ASAP7_75t_SL
 # The partition pins' drops stage as the chains do. At 90 um, two stage wires of 84 um on M5 came
 # to 88.3 and 84.5 ps at TT on make-signoff-1's extraction, over the tree's 80 ps.
@@ -818,7 +853,7 @@ if {[llength $gates]} {
   foreach gate $gates {
     lappend items [list [$gate getName] [$gate findITerm CLK] [list trunk_gate_target $gate 85.0] [list trunk_gate_error $gate]]
   }
-  trunk_hang $items 6
+  trunk_hang $items 6 "" "" $trunk_gate_share_um
   set gate_names [lmap gate $gates {$gate getName}]
 }
 # the drops load the trunk, so the taps, the gates and the pins are tuned once more

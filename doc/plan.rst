@@ -442,7 +442,10 @@ that gives the bridge's register side its view of the core reset. ``mgmt_rst_n``
 flip-flops that need a reset have a synchronous one, because ASAP7 scan flip-flops have no
 asynchronous one. ``top_reset`` drives a hub register and from it one leaf register for each
 partition, each dequeue lane, the west and east edges and the bridge, and each partition registers
-``rst_n`` at its pin. The top's edge flip-flops are cleared at the third ``clk`` edge after
+``rst_n`` at its pin. The 20 leaf registers have equal inputs, and synthesis merged them into one
+register that drove every reset load of the die through 20 buffer stages (-36 ps at SS at global
+route in bv-1), so each leaf is marked keep in the RTL and the synthesis script keeps such
+registers apart. The top's edge flip-flops are cleared at the third ``clk`` edge after
 ``rst_n`` falls, or at the fourth when the hub misses the first, and the partitions one edge
 later. What each reset does at the ports is in Interface, Resets, and the bridge's part is under
 Register bridge.

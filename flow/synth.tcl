@@ -22,6 +22,9 @@ foreach module $synchronizers {
   setattr -set synchronizer 1 $module/t:$*dff*
 }
 
+# registers whose output the RTL marks keep stay apart from equal ones
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
+
 synth -top $top -flatten -run :fine
 synth -top $top -noabc -run fine:check
 # clock gates for enables of four flops or more; their SE is joined to scan_en at the floorplan

@@ -39,13 +39,32 @@ module top_reset (
 
   // tree on clk, two stages after the synchronizer so that edge flops cleared by a leaf are
   // low from the fourth clk edge after rst_n falls even when the hub misses the first edge
-  always_ff @(posedge clk) begin
-    hub_rst_n     <= core_sync_rst_n;
-    part_rst_n    <= {8{hub_rst_n}};
-    dequeue_rst_n <= {8{hub_rst_n}};
-    west_rst_n    <= hub_rst_n;
-    east_rst_n    <= hub_rst_n;
-    bridge_rst_n  <= hub_rst_n;
+  always_ff @(posedge clk) hub_rst_n <= core_sync_rst_n;
+
+  // Each leaf is a register of its own, marked keep, since synthesis otherwise merges the 20
+  // equal registers into one, which then drove every reset load of the die through 20 stages.
+  for (genvar p = 0; p < 8; p++) begin : g_part_leaf
+    (* keep *) logic leaf_rst_n;
+    always_ff @(posedge clk) leaf_rst_n <= hub_rst_n;
+    assign part_rst_n[p] = leaf_rst_n;
   end
+
+  for (genvar l = 0; l < 8; l++) begin : g_dequeue_leaf
+    (* keep *) logic leaf_rst_n;
+    always_ff @(posedge clk) leaf_rst_n <= hub_rst_n;
+    assign dequeue_rst_n[l] = leaf_rst_n;
+  end
+
+  (* keep *) logic west_leaf_rst_n;
+  (* keep *) logic east_leaf_rst_n;
+  (* keep *) logic bridge_leaf_rst_n;
+  always_ff @(posedge clk) begin
+    west_leaf_rst_n   <= hub_rst_n;
+    east_leaf_rst_n   <= hub_rst_n;
+    bridge_leaf_rst_n <= hub_rst_n;
+  end
+  assign west_rst_n   = west_leaf_rst_n;
+  assign east_rst_n   = east_leaf_rst_n;
+  assign bridge_rst_n = bridge_leaf_rst_n;
 
 endmodule

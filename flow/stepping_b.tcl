@@ -24,10 +24,13 @@ if {[info exists partition]} {
 }
 
 # settings, with the level's own where it gives them
-# The router gets 30 passes. In stepb-part-3 its last 10 violations, in the band above the south
-# pins, held through passes 16 to 20, and the base's own route cleared its last 3 only in pass 18.
+# The router ends after pass 24. In stepb-part-9, stepb-part-10 and stepb-part-11 it stood at its
+# least count from pass 22 to 24 (21, 8 and 19 violations), and the optimization pass 25 opened
+# 107, 150 and 226, of which the last passes left 56, 83 and 34. The base's own route cleared its
+# last 3 only in pass 18.
 foreach {name value} {stepb_slew_margin_pct 5 stepb_setup_margin_ps 5 stepb_hold_margin_ps 2 stepb_change_pct 3.0
-                      stepb_resize_rounds 3 stepb_route_iterations 30 stepb_long_net_um 40 stepb_long_slew_margin_pct 10} {
+                      stepb_resize_rounds 3 stepb_route_iterations 24 stepb_long_net_um 40 stepb_long_slew_margin_pct 10
+                      stepb_held_slew_ps 80} {
   if {![info exists $name]} { set $name $value }
 }
 
@@ -352,10 +355,9 @@ if {$phase eq "repair"} {
     if {[info exists partition]} { protect_kept_inputs }
     if {!$undone} break
   }
-  # Free nets of 40 um or more are repaired to a 10% slew margin, with every other net dont_touch.
-  # The router may move a free net, and in stepb-part-8 only those long ones, among the free nets
-  # within 10 ps of the limit, gained more than 3 ps there (net11092 from 93.9 to 107.0 ps over
-  # 79 um of wire). The same margin for every free net took 424 buffers in stepb-part-9.
+  # The drivers of free nets of 40 um or more are sized for a 10% slew margin. The router may move
+  # a free net, and in stepb-part-8 only those long ones, among the free nets within 10 ps of the
+  # limit, gained more than 3 ps there (net11092 from 93.9 to 107.0 ps over 79 um of wire).
   # It was judged on the partition's routes only, and the top goes without it.
   set long {}
   if {![info exists partition]} {
@@ -371,12 +373,12 @@ if {$phase eq "repair"} {
       if {$length >= [dbu $stepb_long_net_um]} { dict set long $name 1 }
     }
 
-    # A buffer or inverter that drives such a net over the margin is first taken a size up, to
-    # the first master that brings its loads under the margin, and kept where it fits; the
-    # resizer buffers the nets that are left. The margin's 233 buffers in stepb-part-10 raised the
-    # free nets from 17,794 to 20,875 and put 10 new cells beside the VSS stripe at x 76.4 um,
-    # where its route ended with 83 violations. A flavour step alone is left to the swap phase,
-    # which makes it after the route.
+    # A buffer or inverter that drives such a net over the margin is taken a size up, to the first
+    # master that brings its loads under the margin, and kept where it fits. The nets that sizing
+    # leaves are not buffered. The margin's buffers (141 in stepb-part-11, 233 in stepb-part-10)
+    # crowded the band above the south pins, where both routes ended with most of their
+    # violations, and one of their nets, routed afresh, ended at 109.5 ps. A flavour step alone is
+    # left to the swap phase, which makes it after the route.
     set long_target [expr {100.0 * (1.0 - $stepb_long_slew_margin_pct / 100.0)}]
     set sized 0
     foreach name [dict keys $long] {
@@ -403,25 +405,6 @@ if {$phase eq "repair"} {
     set undone [put_back_unfitting]
     incr put_back $undone
     timing_line "$sized drivers of long free nets sized up, $undone of them put back where they did not fit"
-
-    # The resizer stops (RSZ-3006) rather than buffer in front of a dont_touch cell, and a cell put
-    # back is one, so the nets into such cells are fenced with the rest.
-    set fenced {}
-    foreach net [[block] getNets] {
-      if {[$net isDoNotTouch]} continue
-      set into_kept 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} { set into_kept 1; break }
-      }
-      if {[dict exists $long [$net getName]] && !$into_kept} continue
-      $net setDoNotTouch 1
-      lappend fenced $net
-    }
-    repair_design -slew_margin $stepb_long_slew_margin_pct
-    foreach net $fenced { $net setDoNotTouch 0 }
-    set undone [put_back_unfitting]
-    incr put_back $undone
-    timing_line "[dict size $long] long free nets repaired to a $stepb_long_slew_margin_pct% slew margin, $undone resizes put back"
   }
 
   # The new nets are timed on placement estimates, so setup is repaired with a margin for their
@@ -435,6 +418,95 @@ if {$phase eq "repair"} {
   set undone [put_back_unfitting]
   incr put_back $undone
 
+  # M1 of a master as placed for the cell: pin shapes by the pin's name, obstructions as OBS
+  proc placed_m1 {inst master} {
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] { lappend boxes [$mterm getName] $box }
+      }
+    }
+    foreach box [$master getObstructions] { lappend boxes OBS $box }
+    set shapes {}
+    foreach {name box} $boxes {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+      if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+      lappend shapes [list $name [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+    return $shapes
+  }
+  proc clipped {shapes window} {
+    lassign $window a0 b0 a1 b1
+    set inside {}
+    foreach shape $shapes {
+      lassign $shape name x0 y0 x1 y1
+      set x0 [expr {max($x0, $a0)}]
+      set y0 [expr {max($y0, $b0)}]
+      set x1 [expr {min($x1, $a1)}]
+      set y1 [expr {min($y1, $b1)}]
+      if {$x0 < $x1 && $y0 < $y1} { lappend inside [list $name $x0 $y0 $x1 $y1] }
+    }
+    return [lsort $inside]
+  }
+
+  # A net keeps its wire on a resized cell where every V1 via of the wire over the cell still lands
+  # on the pin, the cell's other M1 (pins and obstructions, the rails aside) is the same in both
+  # masters within the M1 pitch of the via, and no other wire of the net lies on M1 there. A size
+  # up mostly lengthens the output bars and keeps the input pin. Routed afresh, net9776 of
+  # stepb-part-11 came out 20 um longer than its base wire and rose from 94.2 ps (BUFx3) to
+  # 108.9 ps (BUFx4 at SLVT).
+  set m1_grow [[[ord::get_db_tech] findLayer M1] getPitch]
+  set wire_paths [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set wire_item [odb::new_dbWirePathShape]
+  proc wire_kept_on {net inst before pin} {
+    global m1_grow wire_paths wire_path wire_item
+    if {[$inst getOrient] ni {R0 MX MY R180} || [$net getWire] eq "NULL"} { return 0 }
+    set old {}
+    set new {}
+    set pin_shapes {}
+    foreach shape [placed_m1 $inst [[ord::get_db] findMaster $before]] {
+      if {[lindex $shape 0] ni [list $pin VDD VSS]} { lappend old $shape }
+    }
+    foreach shape [placed_m1 $inst [$inst getMaster]] {
+      if {[lindex $shape 0] eq $pin} { lappend pin_shapes $shape } elseif {[lindex $shape 0] ni {VDD VSS}} { lappend new $shape }
+    }
+    set box [$inst getBBox]
+    set vias 0
+    $wire_paths begin [$net getWire]
+    while {[$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_item]} {
+        set shape [odb::dbWirePathShape_shape_get $wire_item]
+        if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax] || [$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
+        if {![$shape isVia]} {
+          if {[[odb::dbWirePathShape_layer_get $wire_item] getName] eq "M1"} { return 0 }
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+        set point [odb::dbWirePathShape_point_get $wire_item]
+        foreach cut [$via getBoxes] {
+          if {[$cut getTechLayer] eq "NULL" || [[$cut getTechLayer] getName] ne "M1"} continue
+          set landing [list [expr {[$point getX] + [$cut xMin]}] [expr {[$point getY] + [$cut yMin]}] \
+            [expr {[$point getX] + [$cut xMax]}] [expr {[$point getY] + [$cut yMax]}]]
+          if {![llength [clipped $pin_shapes $landing]]} { return 0 }
+          lassign $landing x0 y0 x1 y1
+          set window [list [expr {$x0 - $m1_grow}] [expr {$y0 - $m1_grow}] [expr {$x1 + $m1_grow}] [expr {$y1 + $m1_grow}]]
+          if {[clipped $old $window] ne [clipped $new $window]} { return 0 }
+        }
+        incr vias
+      }
+    }
+    return [expr {$vias > 0}]
+  }
+
   # The new cells are legalized around the locked layout, with a site free on each side: the
   # router picks access points for cells that abut together.
   set new {}
@@ -446,7 +518,40 @@ if {$phase eq "repair"} {
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+
+  # The incremental global route destroys the wires of every net on a resized cell, so the wires
+  # that can stay are parked in the nets' global wires meanwhile.
+  set kept_wires {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] before x y orient
+    if {$before eq [[$inst getMaster] getName]} continue
+    set same_place [expr {[$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set kept [expr {$same_place && [wire_kept_on $net $inst $before [[$iterm getMTerm] getName]]}]
+      if {![dict exists $kept_wires [$net getName]] || !$kept} { dict set kept_wires [$net getName] $kept }
+    }
+  }
+  dict for {name kept} $kept_wires {
+    if {!$kept} continue
+    set net [[block] findNet $name]
+    if {[$net getGlobalWire] ne "NULL"} { error "stepping_b: $name already has a global wire" }
+    set parked [odb::dbWire_create $net 1]
+    $parked append [$net getWire]
+  }
   global_route -end_incremental -congestion_report_file $dir/reports/congestion.rpt
+  dict for {name kept} $kept_wires {
+    if {!$kept} continue
+    set net [[block] findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      set wire [odb::dbWire_create $net]
+      $wire append [$net getGlobalWire]
+    }
+    odb::dbWire_destroy [$net getGlobalWire]
+  }
   check_legal
 
   set_case_analysis 0 [get_ports scan_en]
@@ -501,25 +606,68 @@ if {$phase eq "repair"} {
     dict set figures nets_into_kept_cells [dict size $kept_inputs]
   }
 
-  # Only nets whose pins changed, or that reach a new or resized cell, lose their wires. A kept
-  # wire that covers a new cell's access point is left to the router, which moves it locally.
-  # Destroying every net with M1 or M2 over a new cell as well (2,934 more in stepb-part-2) had
-  # them routed whole again, and 45 of the 52 pins that then broke the slew limit were on them.
+  # A long free net whose loads are over 80 ps after the repairs is held in the route, so that it
+  # keeps the base's wire, unless it reaches a changed cell. In stepb-part-11 the router moved
+  # net11501 (55 um, 86.6 ps on the base) 7.5 um longer through the band above the south pins,
+  # and it ended at 104.8 ps.
+  set slew_held {}
+  set over {80 0 85 0 90 0}
+  foreach name [dict keys $long] {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq ""} continue
+    set slew [load_slew [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    foreach limit {80 85 90} { if {$slew > $limit} { dict incr over $limit } }
+    if {$slew > $stepb_held_slew_ps} { lappend slew_held $name }
+  }
+  puts "stepping_b: long free nets with loads over 80, 85 and 90 ps: [dict values $over]"
+
+  # Only nets whose pins changed, or that reach a new cell or a resized one they cannot keep their
+  # wire on, lose their wires. A kept wire that covers a new cell's access point is left to the
+  # router, which moves it locally. Destroying every net with M1 or M2 over a new cell as well
+  # (2,934 more in stepb-part-2) had them routed whole again, and 45 of the 52 pins that then
+  # broke the slew limit were on them.
   set rerouted 0
+  set kept_on_resized 0
   foreach net [[block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]}]
+    set resized_pins 0
     if {!$dirty} {
       foreach iterm [$net getITerms] {
-        if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set dirty 1; break }
+        set inst [$iterm getInst]
+        if {![dict exists $changed_cells [$inst getName]]} continue
+        if {![dict exists $cells_before [$inst getName]]} { set dirty 1; break }
+        if {![dict exists $kept_wires $name] || ![dict get $kept_wires $name]} { set dirty 1; break }
+        incr resized_pins
       }
     }
-    if {!$dirty} continue
+    if {!$dirty} {
+      if {$resized_pins} { incr kept_on_resized }
+      continue
+    }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
   }
   dict set figures nets_rerouted $rerouted
+  dict set figures nets_kept_on_resized_cells $kept_on_resized
+
+  set file [open $dir/reports/slew_held_nets w]
+  set count 0
+  foreach name $slew_held {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set near 1; break }
+    }
+    if {$near} continue
+    puts $file $name
+    incr count
+  }
+  close $file
+  dict set figures long_nets_held_for_slew $count
+  puts "stepping_b: $rerouted nets lose their wires, $kept_on_resized keep them on resized cells"
   dict set figures long_free_nets [dict size $long]
 
   set file [open $dir/reports/stepping_b.figures w]
@@ -590,11 +738,19 @@ if {$phase eq "route"} {
     return [join $raw]
   }
 
-  # free nets
+  # free nets, less those held for their slew where no M1 or M2 of theirs lies over a changed cell
   set free {}
+  set slew_held 0
   if {$hold_mode ne "all"} {
     set stream [open $dir/reports/changed_cells]
-    set free [nets_near [split [string trim [read $stream]] "\n"] $halo $free_layers]
+    set changed [split [string trim [read $stream]] "\n"]
+    close $stream
+    set free [nets_near $changed $halo $free_layers]
+    set over_cells [nets_near $changed 0 {M1 M2 V1 V2}]
+    set stream [open $dir/reports/slew_held_nets]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {[dict exists $free $name] && ![dict exists $over_cells $name]} { dict unset free $name; incr slew_held }
+    }
     close $stream
   }
 
@@ -625,7 +781,7 @@ if {$phase eq "route"} {
     $wire append $parked
     dict set held [$net getName] [list $head $raw]
   }
-  puts "stepping_b: [dict size $held] nets held, [dict size $free] free over changed cells"
+  puts "stepping_b: [dict size $held] nets held, $slew_held of them for their slew, [dict size $free] free over changed cells"
 
   # The router reads a wire of a non-default rule at the layer's own width, so it spaces its
   # neighbours as from a narrow wire (M5 spacing to SRAM 4's clocks in stepb-part-8). Each wide
@@ -846,6 +1002,7 @@ if {$phase eq "route"} {
   puts $file "nets_rerouted_for_access [llength $access_nets]"
   puts $file "nets_held [dict size $held]"
   puts $file "nets_free [dict size $free]"
+  puts $file "nets_held_for_slew $slew_held"
   puts $file "held_nets_changed [llength $changed]"
   puts $file "route_blockages [llength $blockages]"
   puts $file "track_blockages [llength $track_blockages]"

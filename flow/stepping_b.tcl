@@ -458,9 +458,7 @@ if {$phase eq "repair"} {
   # A net keeps its wire on a resized cell where every V1 via of the wire over the cell still lands
   # on the pin, the cell's other M1 (pins and obstructions, the rails aside) is the same in both
   # masters within the M1 pitch of the via, and no other wire of the net lies on M1 there. A size
-  # up mostly lengthens the output bars and keeps the input pin. Routed afresh, net9776 of
-  # stepb-part-11 came out 20 um longer than its base wire and rose from 94.2 ps (BUFx3) to
-  # 108.9 ps (BUFx4 at SLVT).
+  # up mostly lengthens the output bars and keeps the input pin.
   set m1_grow [[[ord::get_db_tech] findLayer M1] getPitch]
   set wire_paths [odb::new_dbWirePathItr]
   set wire_path [odb::new_dbWirePath]
@@ -519,8 +517,11 @@ if {$phase eq "repair"} {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 
-  # The incremental global route destroys the wires of every net on a resized cell, so the wires
-  # that can stay are parked in the nets' global wires meanwhile.
+  # The incremental global route destroys the wires of every net on a cell whose master was swapped
+  # at all, the drivers that sizing tried and put back among them: in stepb-part-13 1,178 nets
+  # came out of the repair phase without wires where the stage took down 1,039, and all 25 data
+  # pins over 100 ps after its swaps lay on such nets. Every wire that the stage keeps is parked
+  # in its net's global wire meanwhile and put back after.
   set kept_wires {}
   foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -535,23 +536,33 @@ if {$phase eq "repair"} {
       if {![dict exists $kept_wires [$net getName]] || !$kept} { dict set kept_wires [$net getName] $kept }
     }
   }
-  dict for {name kept} $kept_wires {
-    if {!$kept} continue
-    set net [[block] findNet $name]
+  set parked_nets {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} continue
+    if {[dict exists $kept_wires $name] && ![dict get $kept_wires $name]} continue
+    set on_new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $cells_before [[$iterm getInst] getName]]} { set on_new 1; break }
+    }
+    if {$on_new} continue
     if {[$net getGlobalWire] ne "NULL"} { error "stepping_b: $name already has a global wire" }
     set parked [odb::dbWire_create $net 1]
     $parked append [$net getWire]
+    lappend parked_nets $net
   }
   global_route -end_incremental -congestion_report_file $dir/reports/congestion.rpt
-  dict for {name kept} $kept_wires {
-    if {!$kept} continue
-    set net [[block] findNet $name]
+  set restored 0
+  foreach net $parked_nets {
     if {[$net getWire] eq "NULL"} {
       set wire [odb::dbWire_create $net]
       $wire append [$net getGlobalWire]
+      incr restored
     }
     odb::dbWire_destroy [$net getGlobalWire]
   }
+  puts "stepping_b: [llength $parked_nets] wires parked through the incremental global route, $restored of them put back"
   check_legal
 
   set_case_analysis 0 [get_ports scan_en]
@@ -607,9 +618,9 @@ if {$phase eq "repair"} {
   }
 
   # A long free net whose loads are over 80 ps after the repairs is held in the route, so that it
-  # keeps the base's wire, unless it reaches a changed cell. In stepb-part-11 the router moved
-  # net11501 (55 um, 86.6 ps on the base) 7.5 um longer through the band above the south pins,
-  # and it ended at 104.8 ps.
+  # keeps the base's wire, unless it reaches a changed cell. Routed again through the band above
+  # the south pins, such nets came out 3 to 20 um longer and gained up to 18 ps (net11501 and
+  # net9776 in stepb-part-11, 86.6 to 104.8 ps and 94.2 to 108.9 ps).
   set slew_held {}
   set over {80 0 85 0 90 0}
   foreach name [dict keys $long] {
@@ -651,6 +662,7 @@ if {$phase eq "repair"} {
   }
   dict set figures nets_rerouted $rerouted
   dict set figures nets_kept_on_resized_cells $kept_on_resized
+  dict set figures wires_put_back_after_global_route $restored
 
   set file [open $dir/reports/slew_held_nets w]
   set count 0

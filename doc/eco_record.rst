@@ -26,7 +26,8 @@ Figures
 Figures marked "not yet measured" have no run behind them yet. Partition runs: stepb-part-11 (the
 ECO stage on make-part-2, the partition that signs off, with the flow of 78d73d8 and c397189) and
 signoff-b-part-11 (sign-off on its finished layout). Top run: stepb-top-3 (the stage's extract
-and repair phases on make-signoff-3, the top of record, which stop on the cell budget).
+and repair phases on make-signoff-3, then the top of record, which stop on the cell budget; the
+stage has not run on make-signoff-4, the top of record since).
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +90,13 @@ nets' double-width wires by blockages. The free nets of 40 um or more get a 10% 
 their drivers sized up first and the rest buffered. In stepb-part-10, with buffers alone, that
 margin met the slew limit but crowded the band, where the route ended with 83 violations. Sized
 drivers crowd it less, but their nets are routed afresh and three nets broke the limit. The run
-record of Stepping B gives the runs and what was not tried. On the top of record (make-signoff-3)
-the stage's repair (stepb-top-3) changes 1,458 cells, 959 added and 499 resized, against the 1,410
+record of Stepping B gives the runs and what was not tried. On make-signoff-3, then the top of
+record, the stage's repair (stepb-top-3) changes 1,458 cells, 959 added and 499 resized, against the 1,410
 (3% of 47,014) that it may change, and stops there with 88 data pins still over 100 ps on its
 estimates, hold +2.5 ps at FF and hold buffers at 4.83% of the cell area. Its base leaves 1,558
 data pins over 100 ps on its extraction, each of which needs a changed cell, so the budget binds
 until the base's routed wires meet 100 ps (the run record of Stepping B, sections "Stepping B on
 the top" and "The top on make-signoff-3's base"). The top's route, swaps and sign-off have not
-run.
+run. make-signoff-4, the top of record since, leaves 1,440 data pins over 100 ps on its
+extraction and misses hold by 6.0 ps at FF before the ECO's 10 ps uncertainty, and the stage has
+not run on it.

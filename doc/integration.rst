@@ -125,14 +125,14 @@ tree                planned at SS  measured                                     
 ==================  =============  ===================================================  ====================
 partition, clk      about 260 ps   240.6 ps mean and 257.6 ps at most at SS, 147.7 ps   make-part-2
                                    at most at FF, skew 43.4 ps at SS
-top, clk            about 500 ps   565.5 ps at SS, skew 107.9 ps                        own-checks-top-6
+top, clk            about 500 ps   563.6 ps at SS, skew 106.7 ps                        own-checks-top-7
 top, clk, tree      about 500 ps   479.9 ps mean and 579.4 ps at most at SS             make-top-1
 stage
-top, mgmt_clk       not planned    157.0 ps, skew 13.2 ps                               own-checks-top-6
+top, mgmt_clk       not planned    157.0 ps, skew 14.0 ps                               own-checks-top-7
 ==================  =============  ===================================================  ====================
 
-The top's figures come from make-signoff-3 (commit 06f14e2), whose routed tree reads 499.2 ps
-mean and 565.5 ps at most at SS on the flow's extraction, and from make-top-1's tree stage.
+The top's figures come from make-signoff-4 (commit e77bd0a), whose routed tree reads 498.3 ps
+mean and 563.6 ps at most at SS on the flow's extraction, and from make-top-1's tree stage.
 
 Resets
 ------
@@ -179,14 +179,16 @@ top        2%      4.20% on VSS and 4.04% on VDD with M8 1.6 um every 20 um    t
 top        2%      1.74% on VSS and 1.72% on VDD with the current grid,        m8w
                    built again on the same routed layout
 top        2%      1.69% on VSS and 1.67% on VDD, routed over it               signoff-top-9
+top        2%      1.69% on VSS and 1.79% on VDD, routed with the channels'    signoff-top-10
+                   stacks at three cut rows
 top        2%      1.69% on VSS and 1.71% on VDD with the channels' stacks     ir-r3
                    at three cut rows, built again on make-signoff-2's layout
-both       3%      1.876% on VSS and 1.886% on VDD, added by the own sum       own-checks-top-6
+both       3%      1.876% on VSS and 2.005% on VDD, added by the own sum       own-checks-top-7
                    check from both sign-off reports
 =========  ======  ==========================================================  ==============
 
 Sign-off's power run gives the partition 28.0 mW (signoff-part-9) and the top 248.4 mW in all,
-each partition counted with the 28.02 mW of its own run (signoff-top-9). Both rest on
+each partition counted with the 28.02 mW of its own run (signoff-top-10). Both rest on
 the SRAM's typical model and are estimates.
 
 Scan
@@ -207,8 +209,8 @@ top                         35                         mgmt_clk  86 flip-flops (
 
 The flow stitches the chains by location, and at the top again after the clock tree, leaf net by
 leaf net, keeping their ports, clocks and lengths. A partition chain shifts in about 19.8 us. The
-scan shift simulation passes on the partition's 4 chains and on the top's 36 (own-checks-part-5
-and own-checks-top-6, on make-signoff-3).
+scan shift simulation passes on the partition's 4 chains and on the top's 36 (own-checks-part-6
+and own-checks-top-7, on make-signoff-4).
 
 Views
 -----
@@ -286,10 +288,11 @@ Known limits
 
 The partition passes sign-off (signoff-part-9, SIGNOFF PASS) with setup +10.4 ps at SS and hold
 +11.6 ps at FF. Its setup rests on the SRAM's typical model and is an estimate. The top does not
-pass. Its layout of record, make-signoff-3 (commit 06f14e2), was built by make over the
+pass. Its layout of record, make-signoff-4 (commit e77bd0a), was built by make over the
 partition of record, and every top figure below comes from it unless another run is named. Its
-setup (+5.4 ps at SS), hold (+0.3 ps at FF), port skew and IR drop pass sign-off. The flow has
-changed once since (the channels' supply stacks, e296d2b), not yet routed.
+setup (+5.4 ps at SS), port skew and IR drop pass sign-off, and hold misses by 7.3 ps at FF on 7
+input port registers. The flow has changed three times since (the partition's bounded views,
+shared gate drops and the reset tree's leaves), judged at the top's global route only.
 
 .. list-table::
    :header-rows: 1
@@ -299,26 +302,29 @@ changed once since (the channels' supply stacks, e296d2b), not yet routed.
      - figure
      - source
    * - top clock tree
-     - clk skew 107.9 ps and insertion 565.5 ps at SS, against 60 ps and about 500 ps; every clock
+     - clk skew 106.7 ps and insertion 563.6 ps at SS, against 60 ps and about 500 ps; every clock
        tree pin under 80 ps at every corner
-     - own-checks-top-6
+     - own-checks-top-7
+   * - top hold
+     - -7.3 ps at FF on 7 input port registers (``pfc_rx_valid[4]`` into ``part_rx_valid[4]``)
+     - signoff-top-10
    * - top data transition
-     - 6 pins over 150 ps at SS, 3 at TT and FF (worst 174.9 ps)
-     - signoff-top-9
+     - 3 pins over 150 ps at SS, 2 at TT, 1 at FF (worst 158.7 ps)
+     - signoff-top-10
    * - top routing and LVS
-     - 5 rule hits with 2 shorts in the router's result and 2 shorts in LVS, in the cell piles at
-       the pins of partitions 4 and 5, beside the supply stacks of the M5 straps
-     - signoff-top-9
+     - one short, a signal wire across a VSS via pad on M4 at (103.44, 122.57) um in the row
+       channel beside partition 3's pins, the router's one violation
+     - signoff-top-10
    * - top DRC
      - one rule beyond a stock block's (M4.AUX.3, 2 markers) at the router's M4 short
-     - signoff-top-9
+     - signoff-top-10
    * - flat timing across both levels
-     - setup -4.2 ps at SS into a partition's register port; hold -9.8 ps at FF from a partition
-       output, up to 20.5 ps worse than either level alone, since write_timing_model's views
-       hold no derates, one arc per output and scalar input checks; the bounded views now written
-       by the final stage read within 2 ps of flat on the same layout (views-2), and no layout
-       has been built over them yet
-     - own-checks-top-6
+     - hold -13.4 ps at FF from a partition output, up to 20.8 ps worse than either level alone,
+       since write_timing_model's views hold no derates, one arc per output and scalar input
+       checks; setup passes flat (+3.8 ps at SS). The bounded views now written by the final
+       stage read within 2 ps of flat on make-signoff-3 (views-2), and no layout has been built
+       over them yet
+     - own-checks-top-7
    * - cell counts
      - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at
        the top against 14,000

@@ -11,11 +11,12 @@ into a dynamic threshold and decodes the register port. The specification is
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top](runs/uster_top_signoff3.png)
+![routed top](runs/uster_top_signoff4.png)
 
-The routed top of make-signoff-3 (commit 06f14e2, final stage, picture by flow/image.tcl): the
+The routed top of make-signoff-4 (commit e77bd0a, final stage, picture by flow/image.tcl): the
 eight partitions in an L around the empty notch, M6 (blue) along the channels and over the
-partitions, M7 (pink) across them. Earlier pictures: make-signoff-2
+partitions, M7 (pink) across them. Earlier pictures: make-signoff-3
+([runs/uster_top_signoff3.png](runs/uster_top_signoff3.png)), make-signoff-2
 ([runs/uster_top_signoff2.png](runs/uster_top_signoff2.png)), make-signoff-1
 ([runs/uster_top_signoff1.png](runs/uster_top_signoff1.png)) and top-route-4
 ([runs/uster_top_route4.png](runs/uster_top_route4.png)). The routed partition of record
@@ -27,34 +28,35 @@ partitions, M7 (pink) across them. Earlier pictures: make-signoff-2
 - Partition: `make THREADS=8 final-part` in a clean clone of commit 4035d10 built it from
   synthesis to GDS and timing views in 66 minutes (make-part-2), with no router violation, and
   again byte for byte at commit 951d2fe (make-part-3). Sign-off on that layout says SIGNOFF PASS
-  (signoff-part-9 with `--record`, and again inside make-signoff-1, -2 and -3 as signoff-part-10,
-  -11 and -12): setup +10.4 ps at SS, hold +11.6 ps at FF, routing, DRC, LVS, clocks, IR and the
+  (signoff-part-9 with `--record`, and again inside make-signoff-1 to -4 as signoff-part-10 to
+  -13): setup +10.4 ps at SS, hold +11.6 ps at FF, routing, DRC, LVS, clocks, IR and the
   rest. The project's own checks on it pass (scan shift of the 4 chains, the four-state reset
   check, clock slew at every clock pin and corner, the targets and the floorplan check;
-  own-checks-part-5 inside make-signoff-3). What closed it is in [runs/synthesis.rst](runs/synthesis.rst) and
+  own-checks-part-6 beside make-signoff-4). What closed it is in [runs/synthesis.rst](runs/synthesis.rst) and
   [runs/partition-route.rst](runs/partition-route.rst).
-- Top: its layout of record is make-signoff-3, built by `make THREADS=8 signoff` in a clean clone
-  of commit 06f14e2, with the partition's stages and the top's synthesis, floorplan and placement
-  copied from make-signoff-2's build, whose inputs had not changed (make found them up to date).
-  Its detailed route left 5 violations (39 in make-signoff-2). Its sign-off (signoff-top-9) passes 23
-  groups, clocks with port skew and IR (1.67% on VDD, 1.69% on VSS) among them; slack has no miss
-  left (setup +5.4 ps at SS, hold +0.3 ps at FF) and failed only on its pending row, since removed.
-  It misses electrical (6 data pins over 150 ps at SS, worst
-  174.9 ps), routing (5 rule hits, 2 shorts), lvs (2 shorts), drc (one rule beyond a stock
-  block's, 2 markers at the router's M4 short) and record (its figures are not yet written to
-  runs/signoff.csv). Every router violation lies in
-  the cell piles at the pins of partitions 4 and 5, beside the supply stacks of the M5 straps.
+- Top: its layout of record is make-signoff-4, built by `make THREADS=8 signoff` in a clean clone
+  of commit e77bd0a, with make-signoff-3's partition build and the top's synthesis copied in
+  (make found them up to date). Its detailed route took 1 h 56 min and left one violation, a
+  short of a signal wire to a VSS via pad on M4 (5 in make-signoff-3). Its sign-off
+  (signoff-top-10) passes 24 groups, clocks with port skew, IR (1.79% on VDD, 1.69% on VSS),
+  mutants and levels among them; setup passes (+3.8 ps at SS) but hold misses by 7.3 ps at FF on
+  7 endpoints (`pfc_rx_valid[4]` and other inputs into their port registers), which the
+  threshold-voltage ECO could not mend. It also misses electrical (3 data pins over 150 ps at SS,
+  worst 158.7 ps), routing and lvs (the one short), drc (M4.AUX.3, 2 markers at the short) and
+  record (its figures are not yet written to runs/signoff.csv).
 
-What changed from make-signoff-2 to -3, judged first at the global route
-([runs/top-route.rst](runs/top-route.rst)): the route stage scales the kit's layer RC to the top's
-own extraction (commit 8051b4b, trial rc3), and the partition pins' clock drops are staged every
-70 um (commit 8e0de2c, trial dr1). Since make-signoff-3, the channels' supply stacks from M5 to M8
-are held to three cut rows (commit e296d2b), against the router's last M6 violations beside their
-pads, for 0.04 points of IR drop on VDD (ir-r3); it has not been routed.
+What changed from make-signoff-3 to -4: the channels' supply stacks from M5 to M8 are held to
+three cut rows (commit e296d2b), which removed the router's M6 hits beside their pads and took
+the route from 2 h 46 min to 1 h 56 min ([runs/top-route.rst](runs/top-route.rst),
+"make-signoff-4"). Since make-signoff-4 the flow has three more changes, judged together at the
+top's global route (nx-1) and not yet signed off: the partition's timing views bounded from
+measured port figures (commit ed24368, [runs/partition-views.rst](runs/partition-views.rst)),
+clock gates side by side sharing one drop (11e0b60), and the reset tree's leaf registers kept
+apart in synthesis (558685b, an RTL change in `top_reset`).
 
-`make signoff` has not yet built both levels in one call: make-signoff-1 to -3 start from a
+`make signoff` has not yet built both levels in one call: make-signoff-1 to -4 start from a
 partition that an earlier make call built (70 minutes), and the top's detailed route alone takes
-2 h 46 min at 8 threads.
+about 2 hours at 8 threads.
 
 Every miss is listed in [signoff/pending](signoff/pending).
 
@@ -64,60 +66,62 @@ Figures come from the runs named; the run table ([runs/runs.rst](runs/runs.rst))
 commit of each. The partition's figures come from sign-off's run on its extracted layout
 (signoff-part-9 on make-part-2, commit 4035d10's flow, the same layout as make-part-3), which
 reads the SRAM's typical-only view, so paths through the SRAM are estimates. The top's come from
-its sign-off run signoff-top-9 on make-signoff-3 (commit 06f14e2) and from the project's own
-checks on that layout (own-checks-top-6).
+its sign-off run signoff-top-10 on make-signoff-4 (commit e77bd0a) and from the project's own
+checks on that layout (own-checks-top-7).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition +10.4 ps (-23.4 ps on the extracted route before the threshold-voltage ECO); top +5.4 ps (-24.9 ps on the flow's extraction of the route before the ECO) | signoff-part-9, make-part-2, signoff-top-9, make-signoff-3 |
-| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.6 ps (15 endpoints under the 15 ps margin at the final stage); top +0.3 ps (45 endpoints under 15 ps on the flow's extraction) | signoff-part-9, make-part-2, signoff-top-9, make-signoff-3 |
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition +10.4 ps (-23.4 ps on the extracted route before the threshold-voltage ECO); top +3.8 ps (-11.2 ps on the flow's extraction of the route before the ECO) | signoff-part-9, make-part-2, signoff-top-10, make-signoff-4 |
+| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.6 ps (15 endpoints under the 15 ps margin at the final stage); top -7.3 ps on 7 input port registers (81 endpoints under 15 ps on the flow's extraction) | signoff-part-9, make-part-2, signoff-top-10, make-signoff-4 |
 | register clock | 100 MHz, asynchronous | constrained; bridge crossing bounded by set_max_delay | early-1 |
-| port budgets | arrivals 500 ps, dequeues 590, PFC in 420, PFC out 530, register port 4.0 ns | in the SDC; sign-off's sdc and constrained groups pass | signoff-top-9 |
-| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: no data pin over 150 ps (worst 131.8 ps at SS), every clock tree pin at or under 69.5 ps at SS; top: 6 data pins over 150 ps at SS, 3 at TT and FF (worst 174.9 ps), 1,558 over 100 ps; every clock tree pin at or under 72.1 ps at SS, 63.3 at TT and 60.8 at FF | signoff-part-9, own-checks-top-6, signoff-top-9, make-signoff-3 |
-| Vt mix | SLVT at most 25% of cells | partition 4.5% of 50,148 cells; top 8.8% of 47,014 | own-checks-part-4, own-checks-top-6 |
+| port budgets | arrivals 500 ps, dequeues 590, PFC in 420, PFC out 530, register port 4.0 ns | in the SDC; sign-off's sdc and constrained groups pass | signoff-top-10 |
+| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: no data pin over 150 ps (worst 131.8 ps at SS), every clock tree pin at or under 69.5 ps at SS; top: 3 data pins over 150 ps at SS, 2 at TT, 1 at FF (worst 158.7 ps), 1,440 over 100 ps; every clock tree pin at or under 69.0 ps at SS, 60.7 at TT and 59.6 at FF | signoff-part-9, own-checks-top-7, signoff-top-10, make-signoff-4 |
+| Vt mix | SLVT at most 25% of cells | partition 4.5% of 50,148 cells; top 8.8% of 47,014 | own-checks-part-4, own-checks-top-7 |
 | partition outline | 1.6:1 at 52% starting utilization | core 160.272 x 100.170 um (1.600), fixed at its RTL-freeze size; 52.6% at the start for the current netlist; die 16,337 um2 against the goal of 16,400 | make-part-2, signoff-part-9 |
-| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean; top routed on M2-M7: 5 router violations, 2 of them shorts, at the supply stacks beside the M5 straps in two cell piles; LVS 2 shorts there; DRC one rule beyond a stock block's (M4.AUX.3, 2 markers) at the M4 short | make-part-2, signoff-part-9, make-signoff-3, signoff-top-9 |
-| channels | at most 12 um | 11.88 um between columns, 11.07 um between rows | own-checks-top-6 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% VDD, 0.18% VSS (fed over its M5 pins); top 1.67% VDD and 1.69% VSS; the own sum check passes at 1.886% and 1.876% | signoff-part-9, signoff-top-9, own-checks-top-6 |
+| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean; top routed on M2-M7: 1 router violation, a short of a signal wire to a VSS via pad on M4; LVS 1 short there; DRC one rule beyond a stock block's (M4.AUX.3, 2 markers) at the short | make-part-2, signoff-part-9, make-signoff-4, signoff-top-10 |
+| channels | at most 12 um | 11.88 um between columns, 11.07 um between rows | own-checks-top-7 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% VDD, 0.18% VSS (fed over its M5 pins); top 1.79% VDD and 1.69% VSS; the own sum check passes at 2.005% and 1.876% | signoff-part-9, signoff-top-10, own-checks-top-7 |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
 | size | about 23,000 cells per partition, 14,000 at the top (the specification's estimate); the plan derives 40,500 and 17,100 from the flip-flops each unit needs | 42,345 per partition and 17,251 at the top (synthesis, mapped without ABC's AIG rewriting; 40,483 and 17,105 before); 50,148 placed in the partition, 47,014 at the top | make-part-2, top6, make-signoff-3 |
 | mutants | 26 of 30 and 14 of 20 | partition 27 of 30 and 16 of 20; top 29 of 30 and 18 of 20 | signoff-part-9, mutants-3 |
 | coverage | 90% of lines and branches at each level | partition 100% and 100%, top 100% and 98.0% | signoff-part-9, coverage-1 |
-| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 43.4 ps at SS and 35.5 ps at FF, insertion 240.6 ps mean and 257.6 ps at most at SS; port registers 15.3 ps from their mean; top clk 107.9 ps at SS and 84.6 ps at FF, insertion 565.5 ps at SS (mgmt_clk 13.2 ps, 157.0 ps); port registers within sign-off's 58.8 ps window at every corner | own-checks-part-4, signoff-part-9, own-checks-top-6, signoff-top-9 |
+| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 43.4 ps at SS and 35.5 ps at FF, insertion 240.6 ps mean and 257.6 ps at most at SS; port registers 15.3 ps from their mean; top clk 106.7 ps at SS and 90.2 ps at FF, insertion 563.6 ps at SS (mgmt_clk 14.0 ps, 157.0 ps); port registers within sign-off's 58.8 ps window at every corner | own-checks-part-4, signoff-part-9, own-checks-top-7, signoff-top-10 |
 | Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (on make-part-2, stage of c397189): 24 groups pass, among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF), equiv, frozen and parasitics; 1,237 cells changed of 1,531, hold buffers 3.52%; open: 12 data pins over 100 ps (worst 109.5 ps) and the route's 34 violations (30 rule hits, 6 LVS shorts, 2 DRC markers). Top (on make-signoff-3): the base leaves 1,558 data pins over 100 ps on its extraction; the repair changes 1,458 cells against the 1,410 (3%) that the ECO may change and stops there, with 88 pins over 100 ps left on its estimates and hold buffers at 4.83%; route and sign-off not run ([doc/eco_record.rst](doc/eco_record.rst)) | stepb-part-11, signoff-b-part-11, stepb-top-3 |
 
 ## Closed and open
 
 Closed: the specification and interface document, the review tables (the plan's and the clock
-port's move), the full RTL of both levels (frozen at commit 1a9c283, one change since), the
+port's move), the full RTL of both levels (frozen at commit 1a9c283, two changes since, each with its reason from a layout report), the
 reference model and the self-checking top-level testbench (twelve runs, all passing, including
 the sustained-rate run) with mutants above the bar at both levels, constraints for both modes at
 both levels, scan stitched by location at both levels, the floorplan check, and the partition:
 built by `make` from a clean clone in about an hour (make-part-2; its threshold-voltage ECO took
 setup from -23.4 to +10.4 ps on the extracted route with 1,253 swaps) and signed off
 (signoff-part-9, SIGNOFF PASS), with every own check that applies to it passing. On the top of
-make-signoff-3, 23 of sign-off's groups pass, clocks (port skew) and IR among them, and slack
+make-signoff-4, 24 of sign-off's groups pass, clocks (port skew) and IR among them, and setup
 has no miss left. The own scan shift (36 of 36 chains), four-state reset, clock slew (every clock tree pin under 80 ps
 at every corner and mode), floorplan, IR sum, bump current and coverage checks pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- the top's router leaves 5 violations in make-signoff-3 (5 rule hits, 2 shorts, 2 LVS shorts,
-  one DRC rule with 2 markers),
-  all in the cell piles at the pins of partitions 4 and 5 in the row channel between the first and
-  second rows, beside the supply stacks of the M5 straps; the channels' stacks now have three cut
-  rows (e296d2b), not yet routed ([runs/top-route.rst](runs/top-route.rst), "Where the router's
-  violations lie");
-- the top's data slew: 6 pins over 150 ps at SS (worst 174.9 ps) on make-signoff-3, and 1,558
+- the top's hold on make-signoff-4: -7.3 ps at FF on 7 input port registers, left by the
+  threshold-voltage ECO (-6.0 ps on the flow's extraction), whose clock rounds moved only 7 launch
+  buffers;
+- the top's router leaves one violation in make-signoff-4, a signal wire on M4 across a VSS via
+  pad in the row channel beside partition 3's pins (1 rule hit, 1 LVS short, M4.AUX.3 with 2
+  markers); the router gives such a pad only a spacing cost. The flow since make-signoff-4 (nx-1)
+  routed with 7 violations in the row channel beside partition 4's pins
+  ([runs/top-route.rst](runs/top-route.rst));
+- the top's data slew: 3 pins over 150 ps at SS (worst 158.7 ps) on make-signoff-4, and 1,440
   over the 100 ps that the route stage aims at;
-- the top's clock against the plan: clk skew 107.9 ps and insertion 565.5 ps at SS against 60 and
+- the top's clock against the plan: clk skew 106.7 ps and insertion 563.6 ps at SS against 60 and
   about 500, set by the partition pins' lead;
-- flat timing on make-signoff-3 fails (hold -9.8 ps at FF from partition 6's arr_drop_handle
-  outputs, setup -4.2 ps at SS into partition 2's register port), because the partition's views
-  from write_timing_model carry no derates, one arc per output (its slowest path) and scalar input
-  checks, so the top read hold up to 20.5 ps better than flat. The final stage now writes bounded
-  views from measured port figures, with which the top alone reads within 2 ps of flat timing
-  on make-signoff-3 ([runs/partition-views.rst](runs/partition-views.rst)); no layout has been
-  built over them yet;
+- flat timing on make-signoff-4 fails on hold (-13.4 ps at FF from partition 6's
+  arr_drop_handle outputs; setup passes flat), because the partition's views from
+  write_timing_model carry no derates, one arc per output (its slowest path) and scalar input
+  checks, so the top read hold up to 20.8 ps better than flat. The final stage now writes bounded
+  views from measured port figures, with which the top alone read within 2 ps of flat timing on
+  make-signoff-3 ([runs/partition-views.rst](runs/partition-views.rst)); no layout has been
+  signed off over them yet;
 - the top's sign-off figures are not yet written to runs/signoff.csv, which sign-off's record
   group compares (they are written with `--record` on the layout that passes);
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count

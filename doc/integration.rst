@@ -306,7 +306,8 @@ shared gate drops and the reset tree's leaves), judged at the top's global route
        tree pin under 80 ps at every corner
      - own-checks-top-7
    * - top hold
-     - -7.3 ps at FF on 7 input port registers (``pfc_rx_valid[4]`` into ``part_rx_valid[4]``)
+     - -7.3 ps at FF on 7 endpoints, input port registers (``pfc_rx_valid[4]`` into
+       ``part_rx_valid[4]``) and a few paths between top registers
      - signoff-top-10
    * - top data transition
      - 3 pins over 150 ps at SS, 2 at TT, 1 at FF (worst 158.7 ps)

@@ -40,7 +40,8 @@ partitions, M7 (pink) across them. Earlier pictures: make-signoff-3
   short of a signal wire to a VSS via pad on M4 (5 in make-signoff-3). Its sign-off
   (signoff-top-10) passes 24 groups, clocks with port skew, IR (1.79% on VDD, 1.69% on VSS),
   mutants and levels among them; setup passes (+3.8 ps at SS) but hold misses by 7.3 ps at FF on
-  7 endpoints (`pfc_rx_valid[4]` and other inputs into their port registers), which the
+  7 endpoints (input ports such as `pfc_rx_valid[4]` into their port registers, and a few paths
+  between top registers), which the
   threshold-voltage ECO could not mend. It also misses electrical (3 data pins over 150 ps at SS,
   worst 158.7 ps), routing and lvs (the one short), drc (M4.AUX.3, 2 markers at the short) and
   record (its figures are not yet written to runs/signoff.csv).
@@ -72,7 +73,7 @@ checks on that layout (own-checks-top-7).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition +10.4 ps (-23.4 ps on the extracted route before the threshold-voltage ECO); top +3.8 ps (-11.2 ps on the flow's extraction of the route before the ECO) | signoff-part-9, make-part-2, signoff-top-10, make-signoff-4 |
-| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.6 ps (15 endpoints under the 15 ps margin at the final stage); top -7.3 ps on 7 input port registers (81 endpoints under 15 ps on the flow's extraction) | signoff-part-9, make-part-2, signoff-top-10, make-signoff-4 |
+| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.6 ps (15 endpoints under the 15 ps margin at the final stage); top -7.3 ps on 7 endpoints (81 endpoints under 15 ps on the flow's extraction) | signoff-part-9, make-part-2, signoff-top-10, make-signoff-4 |
 | register clock | 100 MHz, asynchronous | constrained; bridge crossing bounded by set_max_delay | early-1 |
 | port budgets | arrivals 500 ps, dequeues 590, PFC in 420, PFC out 530, register port 4.0 ns | in the SDC; sign-off's sdc and constrained groups pass | signoff-top-10 |
 | max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: no data pin over 150 ps (worst 131.8 ps at SS), every clock tree pin at or under 69.5 ps at SS; top: 3 data pins over 150 ps at SS, 2 at TT, 1 at FF (worst 158.7 ps), 1,440 over 100 ps; every clock tree pin at or under 69.0 ps at SS, 60.7 at TT and 59.6 at FF | signoff-part-9, own-checks-top-7, signoff-top-10, make-signoff-4 |
@@ -103,7 +104,7 @@ has no miss left. The own scan shift (36 of 36 chains), four-state reset, clock 
 at every corner and mode), floorplan, IR sum, bump current and coverage checks pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- the top's hold on make-signoff-4: -7.3 ps at FF on 7 input port registers, left by the
+- the top's hold on make-signoff-4: -7.3 ps at FF on 7 endpoints, mostly input port registers, left by the
   threshold-voltage ECO (-6.0 ps on the flow's extraction), whose clock rounds moved only 7 launch
   buffers;
 - the top's router leaves one violation in make-signoff-4, a signal wire on M4 across a VSS via

@@ -6,6 +6,7 @@ module uster_tb;
   localparam int RELEASE_LAG = 24;
   localparam int WRITE_SETTLE = 200;
   localparam int ERROR_LIMIT = 12;
+  localparam int READY_RISE = 7;
 
   typedef enum int { GEN_RANDOM, GEN_ROUND, GEN_FEED } gen_mode_e;
   typedef enum int { DEQ_HIGH, DEQ_LOW, DEQ_RANDOM, DEQ_PULSE, DEQ_MAC } deq_mode_e;
@@ -692,7 +693,12 @@ module uster_tb;
     end else if (core_waking) begin
       wake_edges++;
       for (int p = 0; p < PARTS; p++)
-        if (arr_ready[p] && first_ready[p] < 0) first_ready[p] = cycle;
+        if (arr_ready[p] && first_ready[p] < 0) begin
+          first_ready[p] = cycle;
+          // one rise cycle for every partition, through the same reset and ready registers
+          if (checks_on && wake_edges != READY_RISE + 1)
+            fail($sformatf("arr_ready[%0d] rose %0d cycles after rst_n, expected %0d", p, wake_edges - 1, READY_RISE));
+        end
       if (arr_ready == 8'hFF) core_waking = 0;
       else if (wake_edges >= READY_LATENCY && checks_on)
         fail($sformatf("arr_ready %b still not high %0d cycles after rst_n rose", arr_ready, wake_edges));

@@ -644,6 +644,122 @@
     reg_write(port_address(pl, port, PORT_LOSSLESS), 0);
   endtask
 
+  // a queue in XOFF keeps its own bound while the scan sets XOFF on other queues of its partition.
+  // At MTU 64 and 7 m port 0 has D = 0, so its queue stays in XOFF while it holds a descriptor. It is
+  // filled up to its bound, and 64-byte frames follow in every cycle while the threshold falls and
+  // the scan sets XOFF, with larger bounds, on the eight queues of port 1.
+  task automatic bound_beside_scan();
+    int prio = 3;
+    int flood = 400;
+    int unsigned h[PARTS];
+    int unsigned drops_before[PARTS];
+    longint t_flood;
+    set_pool(MAX24, 3);
+    for (int p = 0; p < PARTS; p++) begin
+      reg_write(port_address(p, 0, PORT_SPEED), 3);
+      reg_write(port_address(p, 0, PORT_CABLE), 7);
+      reg_write(port_address(p, 0, PORT_MTU), 64);
+      reg_write(port_address(p, 0, PORT_LOSSLESS), 8'(1 << prio));
+      reg_write(port_address(p, 1, PORT_LOSSLESS), 8'hFF);
+      pause(p, 0, 8'hFF, 16'hFFFF);
+      pause(p, 1, 8'hFF, 16'hFFFF);
+    end
+    settle();
+    for (int p = 0; p < PARTS; p++) begin
+      h[p] = model.headroom[p][0];
+      check(model.desc_xoff[p][0] == 0, $sformatf("partition %0d port 0 has D %0d at MTU 64", p, model.desc_xoff[p][0]));
+      reg_expect(port_address(p, 0, PORT_DESC_XOFF), "D at MTU 64 and 7 m");
+      for (int e = 0; e < PRIOS; e++) send(p, 1, e, 4000);
+      // the first frame sets XOFF and latches B = 500 + H, the second takes the counter up to B
+      send(p, 0, prio, 500);
+      send(p, 0, prio, h[p]);
+    end
+    wait_all_sent(MODEL_LAG + 4);
+    for (int p = 0; p < PARTS; p++) drops_before[p] = model.port_drops[p][0];
+
+    t_flood = cycle + 10;
+    for (int p = 0; p < PARTS; p++)
+      for (int k = 0; k < flood; k++) send(p, 0, prio, MIN_LENGTH, t_flood + k);
+    wait_cycles(30);
+    set_pool(0, 3);
+    wait_all_sent(MODEL_LAG + 4);
+    for (int p = 0; p < PARTS; p++) begin
+      reg_expect_value(port_address(p, 1, PORT_XOFF), 8'hFF, "PORT_XOFF set by the scan beside arrivals");
+      reg_expect_value(port_address(p, 0, QUEUE_DEPTH + prio), 2, "depth of a queue at its bound beside the scan");
+      reg_expect_value(port_address(p, 0, COUNTER + prio), 500 + h[p], "counter at its bound beside the scan");
+      reg_expect_value(port_address(p, 0, PORT_DROPS), drops_before[p] + flood, "PORT_DROPS at a bound beside the scan");
+    end
+
+    for (int p = 0; p < PARTS; p++) begin
+      pause(p, 0, 8'hFF, 0);
+      pause(p, 1, 8'hFF, 0);
+    end
+    drain();
+    for (int p = 0; p < PARTS; p++) begin
+      reg_write(port_address(p, 0, PORT_LOSSLESS), 0);
+      reg_write(port_address(p, 1, PORT_LOSSLESS), 0);
+      reg_write(port_address(p, 0, PORT_CABLE), 10);
+      reg_write(port_address(p, 0, PORT_MTU), 1518);
+    end
+    settle();
+  endtask
+
+  // a counter write drops no scan step of another queue. The threshold falls to zero while a write
+  // to a lossy queue lands, and every lossless queue of the partition must still request XOFF within
+  // 8 cycles to the threshold, one scan of 32 cycles and 16 cycles to the pins
+  task automatic scan_beside_write();
+    int written = 31;
+    int bound = THRESHOLD_LAG + SCAN_PERIOD / 2 + XOFF_LATENCY;
+    int unsigned h_reset = headroom_bytes(3, 10, 1518);
+    set_pool(100000, 3);
+    for (int p = 0; p < PARTS; p++) begin
+      for (int port = 0; port < PORTS; port++) reg_write(port_address(p, port, PORT_LOSSLESS), 0);
+      pause(p, 0, 8'h01, 16'hFFFF);
+    end
+    for (int pt = 0; pt < PARTS; pt++) begin
+      longint t_fall;
+      longint latest = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (model.headroom[pt][port] != h_reset) headroom_case(pt, port, 3, 10, 1518);
+        reg_write(port_address(pt, port, PORT_LOSSLESS), (port == written / PRIOS) ? 8'h7F : 8'hFF);
+        pause(pt, port, 8'hFF, 16'hFFFF);
+      end
+      settle();
+      for (int q = 0; q < QUEUES; q++)
+        if (q != written) send(pt, q / PRIOS, q % PRIOS, 1000);
+      wait_sent(pt, SCAN_PERIOD + XOFF_LATENCY);
+      check(model.threshold() > 1000 + h_reset, "scan beside a write: threshold not high before the fall");
+      pfc_log.delete();
+
+      // 21 jumbo frames in three cycles take the pool, and the write lands during the scan that follows
+      @(posedge mgmt_clk);
+      t_fall = cycle + 2;
+      for (int p = 0; p < PARTS; p++)
+        if (p != pt)
+          for (int k = 0; k < 3; k++) send(p, 0, 0, MAX_LENGTH, t_fall + k);
+      reg_write(port_address(pt, written / PRIOS, COUNTER + written % PRIOS), 0);
+      while (cycle <= t_fall + bound) @(posedge clk);
+      for (int q = 0; q < QUEUES; q++) begin
+        longint seen;
+        if (q == written) continue;
+        seen = first_request(pt, q / PRIOS, q % PRIOS, 1, t_fall);
+        if (seen < 0 || seen > t_fall + bound)
+          fail($sformatf("partition %0d port %0d priority %0d: no XOFF within %0d cycles of the threshold fall beside a counter write",
+                         pt, q / PRIOS, q % PRIOS, bound));
+        else if (seen - t_fall > latest) latest = seen - t_fall;
+      end
+      note($sformatf("scan beside a write: partition %0d, last XOFF %0d cycles after the threshold fell", pt, latest));
+
+      for (int p = 0; p < PARTS; p++) pause(p, 0, 8'h01, 0);
+      for (int port = 0; port < PORTS; port++) pause(pt, port, 8'hFF, 0);
+      drain();
+      for (int port = 0; port < PORTS; port++) reg_write(port_address(pt, port, PORT_LOSSLESS), 0);
+      for (int p = 0; p < PARTS; p++) pause(p, 0, 8'h01, 16'hFFFF);
+    end
+    for (int p = 0; p < PARTS; p++) pause(p, 0, 8'h01, 0);
+    settle();
+  endtask
+
   task automatic test_lossless();
     int pl = $urandom_range(PARTS - 1);
     int po = pick_other(pl);
@@ -934,6 +1050,7 @@
           pause(p, port, 8'hFF, 16'hFFFF);
         end
       settle();
+      pfc_log.delete();
       for (int p = 0; p < PARTS; p++)
         for (int q = 0; q < QUEUES; q++) begin
           tag = new_tag();
@@ -941,8 +1058,13 @@
           tags.push_back(tag);
           expect_admit.push_back(1);
         end
-      wait_all_sent(MODEL_LAG + 4);
+      wait_all_sent(MODEL_LAG + XOFF_LATENCY);
       foreach (tags[k]) expect_tag(tags[k], expect_admit[k], "first frame of every queue, threshold high");
+      // one descriptor far below the byte point sets no XOFF unless the port's D is 0 or 1
+      foreach (pfc_log[k])
+        if (pfc_log[k].xoff != 0 && model.desc_xoff[pfc_log[k].part][pfc_log[k].port] > 1)
+          fail($sformatf("partition %0d port %0d XOFF %h for one descriptor under a high threshold", pfc_log[k].part,
+                         pfc_log[k].port, pfc_log[k].xoff));
       tags.delete();
       expect_admit.delete();
       for (int port = 0; port < PORTS; port++)
@@ -1015,6 +1137,9 @@
       drain();
       set_guaranteed(po, port, prio, 0);
     end
+
+    bound_beside_scan();
+    scan_beside_write();
     check_pool("lossless end");
   endtask
 
@@ -2301,6 +2426,20 @@
     for (int p = 0; p < PARTS; p++)
       for (int port = 0; port < PORTS; port += 2) pause(p, port, 8'hFF, 0);
     drain();
+
+    // H is back at the reset settings' value right after a core reset, also for the port whose MTU
+    // was written last before it. The read reaches the partition about 30 cycles after rst_n rises.
+    // The engine recomputes the ports in order, so ports 2 and 3 are still waiting for it then.
+    for (int p = 0; p < PARTS; p++)
+      for (int port = 2; port < PORTS; port++) begin
+        reg_write(port_address(p, port, PORT_MTU), 9000);
+        wait_cycles(HEADROOM_LATENCY + 4);
+        core_reset(CORE_RESET_MIN, 0.3);
+        wait_cycles(12);
+        reg_expect(port_address(p, port, PORT_HEADROOM), "H right after a core reset");
+      end
+    wait_cycles(HEADROOM_LATENCY);
+    expect_reset_values("after the resets behind MTU writes");
   endtask
 
   // register reset, and both resets together

@@ -14,6 +14,8 @@ set base [expr {[info exists ::env(STEPB_BASE)] && $::env(STEPB_BASE) ne "" ? $:
 set base_odb $base/$final_input/$final_input.odb
 set sdc constraints/${top}_b.func.sdc
 set phase $::env(STEPB_PHASE)
+# the partition's route is mended before the swaps (phases slew and mend)
+set routed_db [expr {[info exists partition] ? "routed" : "mended"}]
 
 # The top reads the partition's Stepping B views and GDS in place of the base's.
 if {[info exists partition]} {
@@ -31,7 +33,7 @@ if {[info exists partition]} {
 # last 3 only in pass 18.
 foreach {name value} {stepb_slew_margin_pct 5 stepb_setup_margin_ps 5 stepb_hold_margin_ps 2 stepb_change_pct 3.0
                       stepb_resize_rounds 3 stepb_route_iterations 24 stepb_long_net_um 40 stepb_long_slew_margin_pct 10
-                      stepb_held_slew_ps 80} {
+                      stepb_held_slew_ps 80 stepb_mend_halo_um 1.0} {
   if {![info exists $name]} { set $name $value }
 }
 
@@ -702,71 +704,17 @@ if {$phase eq "repair"} {
   exit
 }
 
-# The detailed router takes the repaired database as it stands: the nets that lost their wires are
-# routed from their new guides, and those that kept them are held or left free (below). Its
-# first pass stops (DRT-1231) where a net that kept its wires ends on a pin with no access point
-# in the window; on the partition that was the D pin of a flop beside new buffers, a net no
-# repair had touched. The stop is caught, that pin's net joins the list whose wires are
-# destroyed, and the phase exits with status 3 so that make runs it again on the repaired database.
-if {$phase eq "route"} {
-  load_kit
-  read_db $dir/repaired.odb
-  routing_settings
-  set access_file $dir/reports/access_nets
-  set access_nets {}
-  if {[file exists $access_file]} {
-    set stream [open $access_file]
-    set access_nets [split [string trim [read $stream]] "\n"]
-    close $stream
-  }
-  foreach name $access_nets {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} { error "stepping_b: no net $name, listed in $access_file" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "stepping_b: [llength $access_nets] more nets routed again for their pins' access"
+proc wire_raw {wire} {
+  set raw {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} { lappend raw [$wire getOpcode $index] [$wire getData $index] }
+  return [join $raw]
+}
 
-  # Every net that kept its wires is held: the router neither rips up nor writes back a net whose
-  # wire starts with a FIXED path, so a single-point FIXED path is put ahead of the base's wire,
-  # which is parked in the net's global wire until the route is done. Without the hold the router
-  # tore up SRAM clock nets where a violation touched them and left SRAM 4's write clock open
-  # (stepb-part-2, stepb-part-4). Held as special nets instead, they crashed its write-back.
-  # STEPB_HOLD frees some nets for the router to move, the SRAM clock nets never: those with M1
-  # or M2 over a changed cell (clear), or with M1 to M4 within STEPB_HALO um of one (near). With
-  # every net held, the new nets in the band above the south pins kept 300 violations.
-  set hold_mode [expr {[info exists ::env(STEPB_HOLD)] && $::env(STEPB_HOLD) ne "" ? $::env(STEPB_HOLD) : "all"}]
-  if {$hold_mode ni {all clear near}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all, clear or near)" }
-  set halo 0
-  set free_layers {M1 M2 V1 V2}
-  if {$hold_mode eq "near"} {
-    set halo [expr {round([expr {[info exists ::env(STEPB_HALO)] && $::env(STEPB_HALO) ne "" ? $::env(STEPB_HALO) : 1.0}] \
-                         * [[block] getDbUnitsPerMicron])}]
-    set free_layers {M1 M2 M3 M4 V1 V2 V3}
-  }
-
-  proc wire_raw {wire} {
-    set raw {}
-    set count [$wire length]
-    for {set index 0} {$index < $count} {incr index} { lappend raw [$wire getOpcode $index] [$wire getData $index] }
-    return [join $raw]
-  }
-
-  # free nets, less those held for their slew where no M1 or M2 of theirs lies over a changed cell
-  set free {}
-  set slew_held 0
-  if {$hold_mode ne "all"} {
-    set stream [open $dir/reports/changed_cells]
-    set changed [split [string trim [read $stream]] "\n"]
-    close $stream
-    set free [nets_near $changed $halo $free_layers]
-    set over_cells [nets_near $changed 0 {M1 M2 V1 V2}]
-    set stream [open $dir/reports/slew_held_nets]
-    foreach name [split [string trim [read $stream]] "\n"] {
-      if {[dict exists $free $name] && ![dict exists $over_cells $name]} { dict unset free $name; incr slew_held }
-    }
-    close $stream
-  }
-
+# Every net with a wire, those in free aside, is held: the router neither rips up nor writes back a
+# net whose wire starts with a FIXED path, so a single-point FIXED path is put ahead of its wire,
+# which is parked in the net's global wire until the route is done.
+proc hold_wires {free} {
   set held {}
   set encoder [odb::dbWireEncoder]
   set decoder [odb::dbWireDecoder]
@@ -794,12 +742,33 @@ if {$phase eq "route"} {
     $wire append $parked
     dict set held [$net getName] [list $head $raw]
   }
-  puts "stepping_b: [dict size $held] nets held, $slew_held of them for their slew, [dict size $free] free over changed cells"
+  return $held
+}
 
-  # The router reads a wire of a non-default rule at the layer's own width, so it spaces its
-  # neighbours as from a narrow wire (M5 spacing to SRAM 4's clocks in stepb-part-8). Each wide
-  # segment is covered by a blockage, for the route only, that reaches the extra spacing the width
-  # needs. The held nets are FIXED, so their own wires under it are not checked.
+# held wires put back; returns the nets whose wires the router changed
+proc release_held {held} {
+  set changed {}
+  dict for {name wires} $held {
+    lassign $wires head raw
+    set net [[block] findNet $name]
+    set wire [$net getWire]
+    set parked [$net getGlobalWire]
+    if {$wire eq "NULL" || $parked eq "NULL" || [wire_raw $wire] ne "$head $raw"} { lappend changed $name }
+    if {$parked eq "NULL"} continue
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [odb::dbWire_create $net]
+    $wire append $parked
+    odb::dbWire_destroy $parked
+    if {[wire_raw $wire] ne $raw && $name ni $changed} { lappend changed $name }
+  }
+  return $changed
+}
+
+# The router reads a wire of a non-default rule at the layer's own width, so it spaces its
+# neighbours as from a narrow wire (M5 spacing to SRAM 4's clocks in stepb-part-8). Each wide
+# segment is covered by a blockage, for the route only, that reaches the extra spacing the width
+# needs. The held nets are FIXED, so their own wires under it are not checked.
+proc wide_wire_blockages {} {
   set blockages {}
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -820,12 +789,17 @@ if {$phase eq "route"} {
       }
     }
   }
-  puts "stepping_b: [llength $blockages] blockages along wide wires"
+  return $blockages
+}
 
-  # The rail stacks' pads on M3 and M4 are covered for the route (flow/pad_tracks.tcl). A held
-  # wire on a covered track keeps it.
+# The rail stacks' pads on M3 and M4 are covered for the route (flow/pad_tracks.tcl). A held
+# wire on a covered track keeps it.
+proc held_pad_track_blockages {held} {
   set bin 5000
   set keep {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
   foreach net [[block] getNets] {
     if {![dict exists $held [$net getName]]} continue
     $paths begin [$net getWire]
@@ -841,7 +815,72 @@ if {$phase eq "route"} {
       }
     }
   }
-  lassign [supply_pad_track_blockages {M2} {M3 M4} $keep $bin] track_blockages kept_for_held kept_for_pins
+  return [supply_pad_track_blockages {M2} {M3 M4} $keep $bin]
+}
+
+# The detailed router takes the repaired database as it stands: the nets that lost their wires are
+# routed from their new guides, and those that kept them are held or left free (below). Its
+# first pass stops (DRT-1231) where a net that kept its wires ends on a pin with no access point
+# in the window; on the partition that was the D pin of a flop beside new buffers, a net no
+# repair had touched. The stop is caught, that pin's net joins the list whose wires are
+# destroyed, and the phase exits with status 3 so that make runs it again on the repaired database.
+if {$phase eq "route"} {
+  load_kit
+  read_db $dir/repaired.odb
+  routing_settings
+  set access_file $dir/reports/access_nets
+  set access_nets {}
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    set access_nets [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
+  foreach name $access_nets {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} { error "stepping_b: no net $name, listed in $access_file" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "stepping_b: [llength $access_nets] more nets routed again for their pins' access"
+
+  # Every net that kept its wires is held (hold_wires). Without the hold the router tore up SRAM
+  # clock nets where a violation touched them and left SRAM 4's write clock open (stepb-part-2,
+  # stepb-part-4). Held as special nets instead, they crashed its write-back. STEPB_HOLD frees
+  # some nets for the router to move, the SRAM clock nets never: those with M1 or M2 over a
+  # changed cell (clear), or with M1 to M4 within STEPB_HALO um of one (near). With every net
+  # held, the new nets in the band above the south pins kept 300 violations.
+  set hold_mode [expr {[info exists ::env(STEPB_HOLD)] && $::env(STEPB_HOLD) ne "" ? $::env(STEPB_HOLD) : "all"}]
+  if {$hold_mode ni {all clear near}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all, clear or near)" }
+  set halo 0
+  set free_layers {M1 M2 V1 V2}
+  if {$hold_mode eq "near"} {
+    set halo [expr {round([expr {[info exists ::env(STEPB_HALO)] && $::env(STEPB_HALO) ne "" ? $::env(STEPB_HALO) : 1.0}] \
+                         * [[block] getDbUnitsPerMicron])}]
+    set free_layers {M1 M2 M3 M4 V1 V2 V3}
+  }
+
+  # free nets, less those held for their slew where no M1 or M2 of theirs lies over a changed cell
+  set free {}
+  set slew_held 0
+  if {$hold_mode ne "all"} {
+    set stream [open $dir/reports/changed_cells]
+    set changed [split [string trim [read $stream]] "\n"]
+    close $stream
+    set free [nets_near $changed $halo $free_layers]
+    set over_cells [nets_near $changed 0 {M1 M2 V1 V2}]
+    set stream [open $dir/reports/slew_held_nets]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {[dict exists $free $name] && ![dict exists $over_cells $name]} { dict unset free $name; incr slew_held }
+    }
+    close $stream
+  }
+
+  set held [hold_wires $free]
+  puts "stepping_b: [dict size $held] nets held, $slew_held of them for their slew, [dict size $free] free over changed cells"
+
+  set blockages [wide_wire_blockages]
+  puts "stepping_b: [llength $blockages] blockages along wide wires"
+
+  lassign [held_pad_track_blockages $held] track_blockages kept_for_held kept_for_pins
   puts "stepping_b: [llength $track_blockages] blockages on the tracks over and beside the supply via stacks,\
     $kept_for_held left for held wires and $kept_for_pins for pins"
 
@@ -872,21 +911,7 @@ if {$phase eq "route"} {
   set violations [drt::detailed_route_num_drvs]
   foreach blockage [concat $blockages $track_blockages] { odb::dbObstruction_destroy $blockage }
 
-  # held wires put back, and any change to them fails the stage
-  set changed {}
-  dict for {name wires} $held {
-    lassign $wires head raw
-    set net [[block] findNet $name]
-    set wire [$net getWire]
-    set parked [$net getGlobalWire]
-    if {$wire eq "NULL" || $parked eq "NULL" || [wire_raw $wire] ne "$head $raw"} { lappend changed $name }
-    if {$parked eq "NULL"} continue
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set wire [odb::dbWire_create $net]
-    $wire append $parked
-    odb::dbWire_destroy $parked
-    if {[wire_raw $wire] ne $raw && $name ni $changed} { lappend changed $name }
-  }
+  set changed [release_held $held]
   foreach name [lrange $changed 0 19] { puts "stepping_b: the router changed the held wires of $name" }
   write_db $dir/routed.odb
   set file [open $dir/reports/stepping_b.figures a]
@@ -907,13 +932,272 @@ if {$phase eq "route"} {
   exit
 }
 
+# The partition's route is mended before the swaps. A net that the router moved over the slew limit
+# gets the base's wire back where its pins and cells are the base's: in stepb-part-15 the router
+# moved net8104 (32 loads) from 86.0 to 90.2 um of wire, and its far loads went from 96.2 to
+# 106.5 ps, which no size of its SLVT driver brings under 100 ps. The nets around each marker of
+# the router's checker are then routed again with the rest held. The slew phase lists the nets on
+# the routed extraction, since extraction drops the router's patches from the session.
+if {$phase eq "slew"} {
+  load_kit
+  read_db $dir/routed.odb
+  set ::clock_tree_built 1
+  set_layer_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $dir/routed.spef
+  read_extracted $dir/routed.spef
+  timing_line "routed, extracted"
+  report_check_types -max_slew -violators > $dir/reports/routed_slew.rpt
+  set stream [open $dir/reports/routed_slew.rpt]
+  set nets {}
+  foreach line [split [read $stream] "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    dict set nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+  }
+  close $stream
+  set file [open $dir/reports/slew_nets w]
+  foreach name [dict keys $nets] { puts $file $name }
+  close $file
+  puts "stepping_b: [dict size $nets] nets over the slew limit after the route"
+  exit
+}
+
+# Markers of the router's checker on the whole layout, as type, layer, box and sources. A bare
+# check_drc also reports false markers along the edges of its tiles, so it runs on two tilings
+# and only the markers that both find are kept. The global route's grid is put back after.
+proc read_markers {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach {match type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $type $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $sources]
+  }
+  return $markers
+}
+
+proc drc_markers {file} {
+  set grid [[block] getGCellGrid]
+  set saved {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} { lappend saved X [$grid getGridPatternX $index] }
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} { lappend saved Y [$grid getGridPatternY $index] }
+  set die [[block] getDieArea]
+  set runs {}
+  foreach tile {13.1 17.0} {
+    set step [expr {int([dbu $tile] / 7)}]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+    drt::check_drc -output_file $file.$tile.rpt
+    lappend runs [read_markers $file.$tile.rpt]
+  }
+  $grid resetGrid
+  foreach {axis pattern} $saved { $grid addGridPattern$axis {*}$pattern }
+
+  set kept {}
+  foreach marker [lindex $runs 0] {
+    lassign $marker type layer x0 y0 x1 y1
+    foreach other [lindex $runs 1] {
+      lassign $other type_b layer_b a0 b0 a1 b1
+      if {$type eq $type_b && $layer eq $layer_b && $x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lappend kept $marker
+        break
+      }
+    }
+  }
+  set file [open $file.rpt w]
+  foreach marker $kept { puts $file $marker }
+  close $file
+  return $kept
+}
+
+# signal nets with a wire within halo of a marker, clock nets and those of a non-default rule aside
+proc nets_around {markers halo} {
+  set bin 5000
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker type layer x0 y0 x1 y1
+    set rect [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    for {set x [expr {[lindex $rect 0] / $bin}]} {$x <= [lindex $rect 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $rect 1] / $bin}]} {$y <= [lindex $rect 3] / $bin} {incr y} { dict lappend boxes $x,$y $rect }
+    }
+  }
+  set around {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    set near 0
+    $paths begin [$net getWire]
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        for {set x [expr {$x0 / $bin}]} {!$near && $x <= $x1 / $bin} {incr x} {
+          for {set y [expr {$y0 / $bin}]} {!$near && $y <= $y1 / $bin} {incr y} {
+            if {![dict exists $boxes $x,$y]} continue
+            foreach rect [dict get $boxes $x,$y] {
+              lassign $rect a0 b0 a1 b1
+              if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { set near 1; break }
+            }
+          }
+        }
+      }
+    }
+    if {$near} { dict set around [$net getName] 1 }
+  }
+  return $around
+}
+
+if {$phase eq "restore"} {
+  load_kit
+  read_db $dir/routed.odb
+
+  # the base's wires back
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $base_odb
+  set base_block [[$base_db getChip] getBlock]
+  set restored {}
+  set stream [open $dir/reports/slew_nets]
+  set slew_nets [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name $slew_nets {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} { error "stepping_b: no net $name, listed in $dir/reports/slew_nets" }
+    set base_net {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set before [$base_block findInst [$inst getName]]
+      if {$before eq "NULL" || [[$before getMaster] getName] ne [[$inst getMaster] getName] ||
+          [$before getLocation] ne [$inst getLocation] || [$before getOrient] ne [$inst getOrient]} {
+        set base_net NULL
+        break
+      }
+      set other [[$before findITerm [[$iterm getMTerm] getName]] getNet]
+      if {$other eq "NULL" || ($base_net ne "" && [$other getId] != [$base_net getId])} {
+        set base_net NULL
+        break
+      }
+      set base_net $other
+    }
+    if {$base_net in {"" NULL} || [$base_net getWire] eq "NULL" || [llength [$base_net getITerms]] != [llength [$net getITerms]] ||
+        [llength [$base_net getBTerms]] != [llength [$net getBTerms]]} {
+      puts "stepping_b: $name keeps its route, its pins or cells are not the base's"
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append [$base_net getWire]
+    if {[wire_raw $wire] ne [wire_raw [$base_net getWire]]} { error "stepping_b: the base's wire of $name did not copy" }
+    dict set restored $name 1
+  }
+  odb::dbDatabase_destroy $base_db
+  puts "stepping_b: [dict size $restored] of [llength $slew_nets] nets over the slew limit on the base's wires"
+  set file [open $dir/reports/restored_nets w]
+  foreach name [dict keys $restored] { puts $file $name }
+  close $file
+
+  set markers [drc_markers $dir/reports/markers_routed]
+  puts "stepping_b: [llength $markers] markers of the router's checker"
+  write_db $dir/restored.odb
+  set file [open $dir/reports/stepping_b.figures a]
+  puts $file "nets_on_base_wires [dict size $restored]"
+  puts $file "markers_before_mend [llength $markers]"
+  close $file
+  exit
+}
+
+# The router's state from a check_drc in the same session outlives it, and a route after it wrote
+# every held wire back changed, so the markers are read in the restore phase and the swap phase.
+if {$phase eq "mend"} {
+  load_kit
+  read_db $dir/restored.odb
+  routing_settings
+  set stream [open $dir/reports/markers_routed.rpt]
+  set markers [split [string trim [read $stream]] "\n"]
+  close $stream
+  set stream [open $dir/reports/restored_nets]
+  set restored [split [string trim [read $stream]] "\n"]
+  close $stream
+  set access_file $dir/reports/mend_access_nets
+  set access_nets {}
+  if {[file exists $access_file]} {
+    set stream [open $access_file]
+    set access_nets [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
+
+  set free [nets_around $markers [dbu $stepb_mend_halo_um]]
+  foreach name $access_nets { dict set free $name 1 }
+  foreach name $restored { dict unset free $name }
+  foreach name [dict keys $free] {
+    set net [[block] findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set held [hold_wires $free]
+  set blockages [wide_wire_blockages]
+  set track_blockages [lindex [held_pad_track_blockages $held] 0]
+  puts "stepping_b: [llength $markers] markers, [dict size $free] nets around them routed again, [dict size $held] held"
+
+  set router_log $dir/reports/mend_pass.log
+  utl::teeFileBegin $router_log
+  set failed [catch {
+    detailed_route -output_drc $dir/reports/mend_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $stepb_route_iterations
+  } message]
+  utl::teeFileEnd
+  if {$failed} {
+    set stream [open $router_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+    set stream [open $access_file a]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [[block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "stepping_b: the router names $pin, which is not in the database" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts $stream [$net getName]
+      puts "stepping_b: $pin has no access point; its net [$net getName] is routed again in the next try"
+    }
+    close $stream
+    exit 3
+  }
+  set violations [drt::detailed_route_num_drvs]
+  foreach blockage [concat $blockages $track_blockages] { odb::dbObstruction_destroy $blockage }
+  set changed [release_held $held]
+  if {[llength $changed]} { error "stepping_b: the router changed the held wires of [llength $changed] nets ([lrange $changed 0 9])" }
+  write_db $dir/mended.odb
+
+  set file [open $dir/reports/stepping_b.figures a]
+  puts $file "mend_nets_rerouted [dict size $free]"
+  puts $file "mend_router_violations $violations"
+  close $file
+  puts "figure: mend_router_violations $violations"
+  exit
+}
+
 # Setup and slew left by the routed wires are closed by threshold-voltage swaps alone: the kit's
 # flavours share one layout (flow/vt_eco.tcl), so a swap changes neither a pin nor a wire. The
 # swaps are chosen here on the extracted layout and made by the finish phase, because extraction
 # drops the router's patches from the session's database.
 if {$phase eq "swap"} {
   load_kit
-  read_db $dir/routed.odb
+  read_db $dir/$routed_db.odb
+
+  # the markers that the mend left, read ahead of extraction
+  if {![info exists partition]} {
+    set markers [drc_markers $dir/reports/markers_mended]
+    foreach marker $markers { puts "stepping_b: marker after the mend: $marker" }
+    set file [open $dir/reports/stepping_b.figures a]
+    puts $file "markers_after_mend [llength $markers]"
+    close $file
+  }
 
   # The cells put back in the repair phase are dont_touch, which stops a swap (ODB-0368), and a
   # swap keeps their layout.
@@ -925,9 +1209,9 @@ if {$phase eq "swap"} {
   set_layer_parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $dir/routed.spef
-  read_extracted $dir/routed.spef
-  timing_line "routed, extracted"
+  write_spef $dir/$routed_db.spef
+  read_extracted $dir/$routed_db.spef
+  timing_line "$routed_db, extracted"
 
   # one flavour faster (RVT to LVT, LVT to SLVT), kept only where hold stays met at both corners
   set faster {R L L SL}
@@ -1010,7 +1294,7 @@ if {$phase eq "swap"} {
 
 if {$phase eq "finish"} {
   load_kit
-  read_db $dir/routed.odb
+  read_db $dir/$routed_db.odb
 
   # The cells whose resizing was put back in the repair phase are dont_touch, which stops a swap
   # and which global_connect skips; their supply pins, dropped by the swaps, are joined below.
@@ -1097,4 +1381,4 @@ if {$phase eq "views"} {
   exit
 }
 
-error "stepping_b: no phase '$phase' (extract, repair, route, swap, finish or views)"
+error "stepping_b: no phase '$phase' (extract, repair, route, slew, restore, mend, swap, finish or views)"

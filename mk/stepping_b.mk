@@ -18,22 +18,23 @@ define stepb_phase
 	$(call run,STEPB_PHASE=$(2) STEPB_BASE=$(3) $(OPENROAD) flow/stepping_b.tcl,$(1),stepping_b_$(2))
 endef
 
-# The route phase exits with 3 when a pin without access stopped the router; it is run again, with
-# that pin's net routed again too, up to STEPB_ROUTE_TRIES times. stepb_route LEVEL, BASE
+# The route and mend phases exit with 3 when a pin without access stopped the router; the phase is
+# run again, with that pin's net routed again too, up to STEPB_ROUTE_TRIES times.
+# stepb_route LEVEL, BASE, PHASE, file of the nets routed again for access
 STEPB_ROUTE_TRIES ?= 6
 # nets the router may move besides the changed ones: none (all), those with M1 or M2 over a changed
 # cell (clear), or those with M1 to M4 within STEPB_HALO um of one (near)
 STEPB_HOLD ?= near
 STEPB_HALO ?= 1.0
 define stepb_route
-	@rm -f $(@D)/reports/access_nets
+	@rm -f $(@D)/reports/$(4)
 	@for try in $$(seq $(STEPB_ROUTE_TRIES)); do \
-	  echo "$(1): stepping_b_route, try $$try"; \
-	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=route STEPB_BASE=$(2) STEPB_HOLD=$(STEPB_HOLD) STEPB_HALO=$(STEPB_HALO) \
-	    $(OPENROAD) flow/stepping_b.tcl > $(dir $(@D))logs/stepping_b_route_$$try.log 2>&1; status=$$?; \
+	  echo "$(1): stepping_b_$(3), try $$try"; \
+	  LEVEL=$(1) OUT=$(patsubst %/,%,$(dir $(@D))) PART=$(PART) STEPB_PHASE=$(3) STEPB_BASE=$(2) STEPB_HOLD=$(STEPB_HOLD) STEPB_HALO=$(STEPB_HALO) \
+	    $(OPENROAD) flow/stepping_b.tcl > $(dir $(@D))logs/stepping_b_$(3)_$$try.log 2>&1; status=$$?; \
 	  test $$status -eq 3 || break; \
 	done; \
-	if [ $$status -ne 0 ]; then tail -40 $(dir $(@D))logs/stepping_b_route_$$try.log; exit 1; fi
+	if [ $$status -ne 0 ]; then tail -40 $(dir $(@D))logs/stepping_b_$(3)_$$try.log; exit 1; fi
 endef
 
 # partition
@@ -43,8 +44,12 @@ $(STEPB_PART)/repaired.odb: $(STEPB_PART)/inputs.hash
 	$(call stepb_phase,uster_part,extract,$(STEPB_BASE_PART))
 	$(call stepb_phase,uster_part,repair,$(STEPB_BASE_PART))
 $(STEPB_PART)/routed.odb: $(STEPB_PART)/repaired.odb
-	$(call stepb_route,uster_part,$(STEPB_BASE_PART))
-$(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/routed.odb
+	$(call stepb_route,uster_part,$(STEPB_BASE_PART),route,access_nets)
+$(STEPB_PART)/mended.odb: $(STEPB_PART)/routed.odb
+	$(call stepb_phase,uster_part,slew,$(STEPB_BASE_PART))
+	$(call stepb_phase,uster_part,restore,$(STEPB_BASE_PART))
+	$(call stepb_route,uster_part,$(STEPB_BASE_PART),mend,mend_access_nets)
+$(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/mended.odb
 	$(call stepb_phase,uster_part,swap,$(STEPB_BASE_PART))
 	$(call stepb_phase,uster_part,finish,$(STEPB_BASE_PART))
 $(STEPB_PART)/views.hash: $(STEPB_PART)/stepping_b.gds FORCE
@@ -62,7 +67,7 @@ $(STEPB_TOP)/repaired.odb: $(STEPB_TOP)/inputs.hash
 	$(call stepb_phase,uster_top,extract,$(STEPB_BASE_TOP))
 	$(call stepb_phase,uster_top,repair,$(STEPB_BASE_TOP))
 $(STEPB_TOP)/routed.odb: $(STEPB_TOP)/repaired.odb
-	$(call stepb_route,uster_top,$(STEPB_BASE_TOP))
+	$(call stepb_route,uster_top,$(STEPB_BASE_TOP),route,access_nets)
 $(STEPB_TOP)/stepping_b.gds: $(STEPB_TOP)/routed.odb
 	$(call stepb_phase,uster_top,swap,$(STEPB_BASE_TOP))
 	$(call stepb_phase,uster_top,finish,$(STEPB_BASE_TOP))

@@ -11,7 +11,8 @@ source flow/clock.tcl
 
 set dir [stage_dir hold_eco]
 set phase $::env(HOLD_ECO_PHASE)
-foreach {name value} {hold_eco_margin_ps 4.0 hold_eco_setup_margin_ps 5.0} {
+foreach {name value} {hold_eco_margin_ps 4.0 hold_eco_setup_margin_ps 5.0 hold_eco_slew_ps 120.0 \
+                       hold_eco_slew_setup_ps 15.0 hold_eco_slew_buffer BUFx8_ASAP7_75t_L} {
   if {![info exists $name]} { set $name $value }
 }
 
@@ -68,9 +69,76 @@ foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+global_route -start_incremental
+
+# Data slew. The route stage sized long nets on estimates, and some routed wires came out slower
+# (make-signoff-5: 9 pins over the 150 ps limit at SS, most of them on nets driven by SDFHx1
+# flops, which have no stronger twin, or on repeater nets whose wire is too long for one stage).
+# Each net with a load over hold_eco_slew_ps gets a buffer that drives its loads: at the driver
+# where that is a logic cell or a register, and halfway to the loads' centre where it is a buffer
+# or an inverter already, so that the wire is split. A net under the limit whose driver has less
+# setup slack than hold_eco_slew_setup_ps is left alone, since the buffer adds its own delay.
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "INF" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+set slew_buffers 0
+set slew_nets {}
+set slew_skipped 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set slew [load_slew $net]
+  if {$slew <= $hold_eco_slew_ps} continue
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {[llength $drivers] != 1} continue
+  set driver [lindex $drivers 0]
+  set pin [sta::find_pin [$driver getName]]
+  if {$slew <= $max_slew_ps && [get_property $pin slack_max] < $hold_eco_slew_setup_ps} {
+    incr slew_skipped
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  if {[regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set loads 0
+    set load_x 0
+    set load_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr loads
+      incr load_x $pin_x
+      incr load_y $pin_y
+    }
+    set x [expr {($x + $load_x / $loads) / 2}]
+    set y [expr {($y + $load_y / $loads) / 2}]
+  }
+  lappend slew_nets [list [$net getName] $slew [um $x] [um $y]]
+}
+foreach item $slew_nets {
+  lassign $item name slew x y
+  insert_buffer -net [sta::find_net $name] -buffer_cell $hold_eco_slew_buffer \
+    -location [list $x $y] -buffer_name slew_eco_$slew_buffers
+  incr slew_buffers
+}
+timing_line "$slew_buffers slew buffers ($slew_skipped nets left for setup), estimates for the new nets"
+foreach item $slew_nets {
+  lassign $item name before
+  set net [[block] findNet $name]
+  puts [format "hold_eco: slew of %s from %.1f ps to %.1f ps" $name $before [load_slew $net]]
+}
+
 # Hold buffers only, setup kept as repair keeps it; the shift paths are repaired with the
 # functional ones, as in the route stage.
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_hold $hold_eco_margin_ps hold_eco
@@ -107,7 +175,7 @@ foreach net [[block] getNets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr rerouted
 }
-puts "hold_eco: [llength $new] hold buffers added, $rerouted nets routed again"
+puts "hold_eco: [expr {[llength $new] - $slew_buffers}] hold buffers and $slew_buffers slew buffers added, $rerouted nets routed again"
 
 # the detailed route as in the route stage, supply pads' tracks covered where the level covers them
 if {![info exists route_iterations]} { set route_iterations 20 }
@@ -122,9 +190,11 @@ foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 write_db $dir/hold_eco.odb
 
 set file [open $dir/reports/hold_eco.figures w]
-puts $file "hold_buffers_added [llength $new]"
+puts $file "hold_buffers_added [expr {[llength $new] - $slew_buffers}]"
+puts $file "slew_buffers_added $slew_buffers"
 puts $file "nets_rerouted $rerouted"
 puts $file "router_violations $violations"
 close $file
-puts "figure: hold_buffers_added [llength $new]"
+puts "figure: hold_buffers_added [expr {[llength $new] - $slew_buffers}]"
+puts "figure: slew_buffers_added $slew_buffers"
 puts "figure: router_violations $violations"

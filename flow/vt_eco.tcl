@@ -21,7 +21,8 @@ source flow/clock.tcl
 #   one flavour slower (SLVT to LVT, LVT to RVT), each kept only if no path through it comes under
 #   vt_setup_floor (or under its setup slack before, where that was lower);
 # - clock: where a path still misses hold, a buffer on its launching clock that the capturing
-#   clock does not share goes one flavour slower, judged on the whole design (below).
+#   clock does not share and that clocks no register on a port path goes one flavour slower,
+#   judged on the whole design (below).
 #
 # Data swaps leave clock cells alone. A data swap is judged by the slack on the pins of the
 # swapped cell, which is the worst slack of the paths through it; swaps that change the input
@@ -339,6 +340,82 @@ proc sink_clock_slew {inst} {
   }
   return $worst
 }
+# Registers on port paths must stay near the mean clock arrival (sign-off's port skew: 5% of the
+# period at ASAP7), and a chain of launch buffers taken one flavour slower each moved a dequeue
+# lane's skid registers 106 ps late in make-signoff-5. So a buffer whose subtree clocks a port
+# register is never a candidate. The port registers are found by tracing the netlist from the
+# data ports (scan, reset and clock ports aside) to the first register or partition pin.
+proc is_register {inst} {
+  foreach name {CLK clk} {
+    if {[$inst findITerm $name] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+proc port_registers {} {
+  set registers {}
+  set seen {}
+  set todo {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk mgmt_clk rst_n mgmt_rst_n scan_en} || [string match scan_in* $name]} continue
+    lappend todo [$bterm getNet]
+  }
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] in {SE SI}} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} { dict set registers [$inst getName] 1; continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend todo [$output getNet] }
+      }
+    }
+  }
+  set seen {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    lappend todo [$bterm getNet]
+  }
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} { dict set registers [$inst getName] 1; continue }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend todo [$input getNet] }
+      }
+    }
+  }
+  return $registers
+}
+proc clocks_port_register {buffer} {
+  global port_registers
+  set todo [list [[$buffer findITerm Y] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set inst [$sink getInst]
+      if {[dict exists $port_registers [$inst getName]]} { return 1 }
+      if {[is_register $inst] && ![string match ICG* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+set port_registers [port_registers]
+puts "vt_eco: [dict size $port_registers] registers on port paths, kept out of the clock phase"
+
 if {![info exists vt_clock_slew_ps]} { set vt_clock_slew_ps 60.0 }
 if {![info exists vt_clock_negative_weight]} { set vt_clock_negative_weight 10.0 }
 if {![info exists vt_clock_tries]} { set vt_clock_tries 150 }
@@ -346,6 +423,7 @@ if {![info exists vt_clock_tries]} { set vt_clock_tries 150 }
 # the third kept few in a trial (71, 51, then 8 swaps)
 if {![info exists vt_clock_rounds]} { set vt_clock_rounds 3 }
 dict set counts clock 0
+set port_clock {}
 # the constraints read again first, so that the port delays sit at the mean arrival as it now is
 read_constraints constraints/$top.func.sdc
 sta::find_timing_cmd 1
@@ -365,8 +443,13 @@ for {set round 0} {$round < $vt_clock_rounds} {incr round} {
     set capture_chain [clock_chain $capture]
     foreach buffer [clock_chain $launch] {
       if {[lsearch -exact $capture_chain $buffer] >= 0} break
-      if {![string match BUF* [[$buffer getMaster] getName]]} continue
-      if {[lsearch -exact $candidates $buffer] < 0} { lappend candidates $buffer }
+      if {![string match BUF* [[$buffer getMaster] getName]] || [lsearch -exact $candidates $buffer] >= 0} continue
+      if {[dict exists $port_clock $buffer]} continue
+      if {[clocks_port_register $buffer]} {
+        dict set port_clock $buffer 1
+        continue
+      }
+      lappend candidates $buffer
     }
   }
   foreach buffer $candidates {
@@ -416,6 +499,7 @@ for {set round 0} {$round < $vt_clock_rounds} {incr round} {
   dict incr counts clock $kept
   puts [format "vt_eco: clock round %d: %d of %d launch buffers one flavour slower (%d undone on the constraints read again), hold shortfall %.1f ps, setup %.1f ps (%d s)" \
     $round $kept $tried $undone $cost [worst_slack -max -corner slow] [expr {[clock seconds] - $start}]]
+  puts "vt_eco: clock round $round: [dict size $port_clock] launch buffers left alone above port registers"
   if {!$kept} break
 }
 lappend lines [timing_line "clock swaps"]

@@ -11,7 +11,9 @@ source flow/clock.tcl
 
 set dir [stage_dir hold_eco]
 set phase $::env(HOLD_ECO_PHASE)
-foreach {name value} {hold_eco_margin_ps 4.0 hold_eco_setup_margin_ps 5.0 hold_eco_slew_ps 120.0 \
+# The repair reads the new and rerouted nets on placement estimates, so it keeps a margin of 8 ps
+# (with 4 ps, make-signoff-5a left one input port path at -0.6 ps on sign-off's extraction).
+foreach {name value} {hold_eco_margin_ps 8.0 hold_eco_setup_margin_ps 5.0 hold_eco_slew_ps 120.0 \
                        hold_eco_slew_setup_ps 15.0 hold_eco_slew_buffer BUFx8_ASAP7_75t_L} {
   if {![info exists $name]} { set $name $value }
 }

@@ -54,6 +54,13 @@ during a register reset. The hand-off's Liberty views are now the bounded ones a
   written
   ([runs/top-route.rst](runs/top-route.rst), "nx-2 and make-signoff-5"). The top's figures
   below come from make-signoff-4, whose RTL predates the repairs.
+- Top, ECO stages again on make-signoff-5's route (make-signoff-5a with commit 19c707a's
+  stages, make-signoff-5b with 2965b20's): the clock phase of the threshold-voltage ECO now
+  leaves port registers' clock buffers alone and the hold ECO stage buffers slow routed nets.
+  Sign-off's timing groups on make-signoff-5a (signoff-top-13) pass electrical at every corner
+  and setup (+11.5 ps at SS), and miss hold at FF by 0.6 ps on one input port path and port
+  skew on 2 of 2,811 registers (68.5 ps against 58.8 ps)
+  ([runs/top-route.rst](runs/top-route.rst), "make-signoff-5a and make-signoff-5b").
 
 The flow changed since make-signoff-4 in ways that no signed-off top shows yet: the partition's
 bounded views (ed24368), clock gates sharing one drop (11e0b60), the reset tree's leaves kept
@@ -105,13 +112,12 @@ built by `make` from a clean clone in 90 minutes (make-part-5) and signed off (s
 SIGNOFF PASS), with every own check that applies to it passing.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- on make-signoff-5, sign-off has run only on parasitics, corners, slack and electrical
-  (signoff-top-11): slack passes (setup +10.1 ps at SS, hold +5.3 ps at FF); 9 data pins are
-  over 150 ps at SS (worst 175.6 ps), and 10 of 2,811 port registers lie outside sign-off's
-  58.8 ps window of the mean clock arrival at SS (worst 105.8 ps late, a dequeue skid register),
-  which make-signoff-4 did not have, probably from the threshold-voltage ECO's 22 slower launch
-  clock buffers. Routing and LVS pass on it (signoff-top-12: no rule hit, open or short); DRC,
-  IR, the function groups, the own checks and flat timing have not run on it;
+- the top of the current RTL (make-signoff-5a, signoff-top-13): hold at FF misses by 0.6 ps on
+  one input port path (deq_ready[5] to commit_valid[5]) whose cause is not yet found, and 2 of
+  2,811 port registers lie outside sign-off's 58.8 ps window at SS (worst a dequeue skid register
+  68.5 ps after the mean, clocked through a 15-buffer gate drop). Routing and LVS passed on
+  make-signoff-5 (signoff-top-12); DRC, IR, the function groups, the own checks, flat timing and
+  the hand-off have not run on a top of the current RTL;
 - the top's clock against the plan: clk skew 106.7 ps and insertion 563.6 ps at SS on
   make-signoff-4 against 60 and about 500, set by the partition pins' lead;
 - flat timing on make-signoff-4 fails on hold (-13.4 ps at FF) with the partition's earlier

@@ -101,5 +101,6 @@ Four survivors change nothing that a port shows, so they are listed rather than 
 
 mutants-5 (``signoff run --only lock,design,bench,mutants`` on the bench of 562b3c2) catches every
 partition mutant of the draw but the clock gate's SE pin and the refill count, 28 of 30 (1 more
-proved equivalent) and 20 of 20 in control logic. The top's run had not finished when this was
-written, so its counts are not recorded here.
+proved equivalent) and 20 of 20 in control logic. At the top it catches 29 of 30 (1 more proved
+equivalent) and 19 of 20 in control logic; the survivors are the release slot bit and the
+headroom step counter bit, both listed above.

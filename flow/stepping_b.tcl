@@ -14,8 +14,8 @@ set base [expr {[info exists ::env(STEPB_BASE)] && $::env(STEPB_BASE) ne "" ? $:
 set base_odb $base/$final_input/$final_input.odb
 set sdc constraints/${top}_b.func.sdc
 set phase $::env(STEPB_PHASE)
-# the partition's route is mended before the swaps (phases slew and mend)
-set routed_db [expr {[info exists partition] ? "routed" : "mended"}]
+# the partition's route is mended before the swaps (phases slew, restore, mend, markers, remend)
+set routed_db [expr {[info exists partition] ? "routed" : "remended"}]
 
 # The top reads the partition's Stepping B views and GDS in place of the base's.
 if {[info exists partition]} {
@@ -33,7 +33,7 @@ if {[info exists partition]} {
 # last 3 only in pass 18.
 foreach {name value} {stepb_slew_margin_pct 5 stepb_setup_margin_ps 5 stepb_hold_margin_ps 2 stepb_change_pct 3.0
                       stepb_resize_rounds 3 stepb_route_iterations 24 stepb_long_net_um 40 stepb_long_slew_margin_pct 10
-                      stepb_held_slew_ps 80 stepb_mend_halo_um 1.0} {
+                      stepb_held_slew_ps 80 stepb_mend_halo_um 1.0 stepb_remend_halo_um 2.0 stepb_remend_iterations 22} {
   if {![info exists $name]} { set $name $value }
 }
 
@@ -1113,18 +1113,35 @@ if {$phase eq "restore"} {
 }
 
 # The router's state from a check_drc in the same session outlives it, and a route after it wrote
-# every held wire back changed, so the markers are read in the restore phase and the swap phase.
-if {$phase eq "mend"} {
+# every held wire back changed, so the markers are read in sessions of their own: the restore phase
+# for the first round, the markers phase for the second and the swap phase after both.
+#
+# A held net can drop out of the router's own view late in the route. In stepb-part-16 the first
+# round reported a short of the free net18262 with the held net10607 after pass 20, then went from
+# 8 violations to 3 in pass 23 and ended with 2, while check_drc found the short where it was and 7
+# markers more, all between free nets and two held ones (_19263_, net10607). In the router's source
+# pass 23 is the first NEARDRC pass, whose rip-up around a marker takes held nets too, and a held
+# net is never routed again, so the free nets are routed across its wire and the short is never
+# reported. The second round frees every net within a wider halo of the markers that check_drc
+# finds, held ones included, and ends after pass 22.
+set mend_rounds {
+  mend   {restored mended markers_routed stepb_mend_halo_um stepb_route_iterations}
+  remend {mended remended markers_mended stepb_remend_halo_um stepb_remend_iterations}
+}
+if {[dict exists $mend_rounds $phase]} {
+  lassign [dict get $mend_rounds $phase] input output marker_file halo_name iterations_name
+  set halo_um [set $halo_name]
+  set iterations [set $iterations_name]
   load_kit
-  read_db $dir/restored.odb
+  read_db $dir/$input.odb
   routing_settings
-  set stream [open $dir/reports/markers_routed.rpt]
+  set stream [open $dir/reports/$marker_file.rpt]
   set markers [split [string trim [read $stream]] "\n"]
   close $stream
   set stream [open $dir/reports/restored_nets]
   set restored [split [string trim [read $stream]] "\n"]
   close $stream
-  set access_file $dir/reports/mend_access_nets
+  set access_file $dir/reports/${phase}_access_nets
   set access_nets {}
   if {[file exists $access_file]} {
     set stream [open $access_file]
@@ -1132,7 +1149,17 @@ if {$phase eq "mend"} {
     close $stream
   }
 
-  set free [nets_around $markers [dbu $stepb_mend_halo_um]]
+  if {![llength $markers]} {
+    puts "stepping_b: no marker, nothing routed again"
+    write_db $dir/$output.odb
+    set file [open $dir/reports/stepping_b.figures a]
+    puts $file "${phase}_nets_rerouted 0"
+    puts $file "${phase}_router_violations 0"
+    close $file
+    exit
+  }
+
+  set free [nets_around $markers [dbu $halo_um]]
   foreach name $access_nets { dict set free $name 1 }
   foreach name $restored { dict unset free $name }
   foreach name [dict keys $free] {
@@ -1142,13 +1169,13 @@ if {$phase eq "mend"} {
   set held [hold_wires $free]
   set blockages [wide_wire_blockages]
   set track_blockages [lindex [held_pad_track_blockages $held] 0]
-  puts "stepping_b: [llength $markers] markers, [dict size $free] nets around them routed again, [dict size $held] held"
+  puts "stepping_b: [llength $markers] markers, [dict size $free] nets within $halo_um um of them routed again, [dict size $held] held"
 
-  set router_log $dir/reports/mend_pass.log
+  set router_log $dir/reports/${phase}_pass.log
   utl::teeFileBegin $router_log
   set failed [catch {
-    detailed_route -output_drc $dir/reports/mend_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-      -droute_end_iter $stepb_route_iterations
+    detailed_route -output_drc $dir/reports/${phase}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $iterations
   } message]
   utl::teeFileEnd
   if {$failed} {
@@ -1172,13 +1199,24 @@ if {$phase eq "mend"} {
   foreach blockage [concat $blockages $track_blockages] { odb::dbObstruction_destroy $blockage }
   set changed [release_held $held]
   if {[llength $changed]} { error "stepping_b: the router changed the held wires of [llength $changed] nets ([lrange $changed 0 9])" }
-  write_db $dir/mended.odb
+  write_db $dir/$output.odb
 
   set file [open $dir/reports/stepping_b.figures a]
-  puts $file "mend_nets_rerouted [dict size $free]"
-  puts $file "mend_router_violations $violations"
+  puts $file "${phase}_nets_rerouted [dict size $free]"
+  puts $file "${phase}_router_violations $violations"
   close $file
-  puts "figure: mend_router_violations $violations"
+  puts "figure: ${phase}_router_violations $violations"
+  exit
+}
+
+if {$phase eq "markers"} {
+  load_kit
+  read_db $dir/mended.odb
+  set markers [drc_markers $dir/reports/markers_mended]
+  foreach marker $markers { puts "stepping_b: marker after the first round: $marker" }
+  set file [open $dir/reports/stepping_b.figures a]
+  puts $file "markers_before_remend [llength $markers]"
+  close $file
   exit
 }
 
@@ -1192,7 +1230,7 @@ if {$phase eq "swap"} {
 
   # the markers that the mend left, read ahead of extraction
   if {![info exists partition]} {
-    set markers [drc_markers $dir/reports/markers_mended]
+    set markers [drc_markers $dir/reports/markers_$routed_db]
     foreach marker $markers { puts "stepping_b: marker after the mend: $marker" }
     set file [open $dir/reports/stepping_b.figures a]
     puts $file "markers_after_mend [llength $markers]"
@@ -1381,4 +1419,4 @@ if {$phase eq "views"} {
   exit
 }
 
-error "stepping_b: no phase '$phase' (extract, repair, route, slew, restore, mend, swap, finish or views)"
+error "stepping_b: no phase '$phase' (extract, repair, route, slew, restore, mend, markers, remend, swap, finish or views)"

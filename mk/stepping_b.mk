@@ -49,7 +49,11 @@ $(STEPB_PART)/mended.odb: $(STEPB_PART)/routed.odb
 	$(call stepb_phase,uster_part,slew,$(STEPB_BASE_PART))
 	$(call stepb_phase,uster_part,restore,$(STEPB_BASE_PART))
 	$(call stepb_route,uster_part,$(STEPB_BASE_PART),mend,mend_access_nets)
-$(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/mended.odb
+# the first round's markers, read in a session of their own, and the second round
+$(STEPB_PART)/remended.odb: $(STEPB_PART)/mended.odb
+	$(call stepb_phase,uster_part,markers,$(STEPB_BASE_PART))
+	$(call stepb_route,uster_part,$(STEPB_BASE_PART),remend,remend_access_nets)
+$(STEPB_PART)/stepping_b.gds: $(STEPB_PART)/remended.odb
 	$(call stepb_phase,uster_part,swap,$(STEPB_BASE_PART))
 	$(call stepb_phase,uster_part,finish,$(STEPB_BASE_PART))
 $(STEPB_PART)/views.hash: $(STEPB_PART)/stepping_b.gds FORCE

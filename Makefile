@@ -110,7 +110,7 @@ $(PART)/route/route.odb: $(PART)/route/detailed.hash
 
 # threshold-voltage ECO on the routed database (flow/vt_eco.tcl), as at the top
 $(PART)/vt_eco/inputs.hash: $(PART)/route/route.odb FORCE
-	$(call hash_inputs,$< flow/vt_eco.tcl flow/vt_apply.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
+	$(call hash_inputs,$< flow/vt_eco.tcl flow/vt_apply.tcl flow/port_registers.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(PART_SETTINGS))
 $(PART)/vt_eco/vt_eco.odb: $(PART)/vt_eco/inputs.hash
 	$(call run,$(OPENROAD) flow/vt_eco.tcl,uster_part,vt_eco)
 	$(call run,$(OPENROAD) flow/vt_apply.tcl,uster_part,vt_apply)
@@ -174,18 +174,21 @@ $(TOP)/route/route.odb: $(TOP)/route/detailed.hash
 # threshold-voltage ECO on the routed database: cells swapped for their twins of another flavour,
 # which share their layout, so that the routing stands (flow/vt_eco.tcl)
 $(TOP)/vt_eco/inputs.hash: $(TOP)/route/route.odb FORCE
-	$(call hash_inputs,$< flow/vt_eco.tcl flow/vt_apply.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$< flow/vt_eco.tcl flow/vt_apply.tcl flow/port_registers.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/vt_eco/vt_eco.odb: $(TOP)/vt_eco/inputs.hash
 	$(call run,$(OPENROAD) flow/vt_eco.tcl,uster_top,vt_eco)
 	$(call run,$(OPENROAD) flow/vt_apply.tcl,uster_top,vt_apply)
 
-# hold buffers for the endpoints that the swaps left under the hold target, the changed nets
-# routed again (flow/hold_eco.tcl)
+# hold buffers for the endpoints that the swaps left under the hold target, port registers far
+# after the mean clock arrival clocked one leaf buffer earlier, and the changed nets routed again,
+# in two rounds (flow/hold_eco.tcl)
 $(TOP)/hold_eco/inputs.hash: $(TOP)/vt_eco/vt_eco.odb FORCE
-	$(call hash_inputs,$< flow/hold_eco.tcl flow/pad_tracks.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
+	$(call hash_inputs,$< flow/hold_eco.tcl flow/port_registers.tcl flow/pad_tracks.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))
 $(TOP)/hold_eco/hold_eco.odb: $(TOP)/hold_eco/inputs.hash
-	$(call run,HOLD_ECO_PHASE=extract $(OPENROAD) flow/hold_eco.tcl,uster_top,hold_eco_extract)
-	$(call run,HOLD_ECO_PHASE=repair $(OPENROAD) flow/hold_eco.tcl,uster_top,hold_eco_repair)
+	$(call run,HOLD_ECO_PHASE=extract HOLD_ECO_ROUND=1 $(OPENROAD) flow/hold_eco.tcl,uster_top,hold_eco_extract_1)
+	$(call run,HOLD_ECO_PHASE=repair HOLD_ECO_ROUND=1 $(OPENROAD) flow/hold_eco.tcl,uster_top,hold_eco_repair_1)
+	$(call run,HOLD_ECO_PHASE=extract HOLD_ECO_ROUND=2 $(OPENROAD) flow/hold_eco.tcl,uster_top,hold_eco_extract_2)
+	$(call run,HOLD_ECO_PHASE=repair HOLD_ECO_ROUND=2 $(OPENROAD) flow/hold_eco.tcl,uster_top,hold_eco_repair_2)
 
 $(TOP)/final/inputs.hash: $(TOP)/hold_eco/hold_eco.odb FORCE
 	$(call hash_inputs,$< $(PART)/final/final.gds flow/final.tcl flow/clock.tcl flow/reports.tcl $(COMMON) $(TOP_SETTINGS))

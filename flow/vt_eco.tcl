@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 source flow/clock.tcl
+source flow/port_registers.tcl
 
 # Threshold-voltage ECO on the routed database.
 #
@@ -343,58 +344,7 @@ proc sink_clock_slew {inst} {
 # Registers on port paths must stay near the mean clock arrival (sign-off's port skew: 5% of the
 # period at ASAP7), and a chain of launch buffers taken one flavour slower each moved a dequeue
 # lane's skid registers 106 ps late in make-signoff-5. So a buffer whose subtree clocks a port
-# register is never a candidate. The port registers are found by tracing the netlist from the
-# data ports (scan, reset and clock ports aside) to the first register or partition pin.
-proc is_register {inst} {
-  foreach name {CLK clk} {
-    if {[$inst findITerm $name] ne "NULL"} { return 1 }
-  }
-  return 0
-}
-proc port_registers {} {
-  set registers {}
-  set seen {}
-  set todo {}
-  foreach bterm [[block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || $name in {clk mgmt_clk rst_n mgmt_rst_n scan_en} || [string match scan_in* $name]} continue
-    lappend todo [$bterm getNet]
-  }
-  while {[llength $todo]} {
-    set net [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] in {SE SI}} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} { dict set registers [$inst getName] 1; continue }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { lappend todo [$output getNet] }
-      }
-    }
-  }
-  set seen {}
-  foreach bterm [[block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
-    lappend todo [$bterm getNet]
-  }
-  while {[llength $todo]} {
-    set net [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} { dict set registers [$inst getName] 1; continue }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} { lappend todo [$input getNet] }
-      }
-    }
-  }
-  return $registers
-}
+# register is never a candidate.
 proc clocks_port_register {buffer} {
   global port_registers
   set todo [list [[$buffer findITerm Y] getNet]]

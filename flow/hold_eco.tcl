@@ -24,7 +24,8 @@ set spef $dir/round_$round.spef
 # The repair reads the new and rerouted nets on placement estimates, so it keeps a margin of 8 ps
 # (with 4 ps, make-signoff-5a left one input port path at -0.6 ps on sign-off's extraction).
 foreach {name value} {hold_eco_margin_ps 8.0 hold_eco_slew_ps 120.0 \
-                       hold_eco_slew_setup_ps 15.0 hold_eco_slew_buffer BUFx8_ASAP7_75t_L hold_eco_skew_ps 45.0} {
+                       hold_eco_slew_setup_ps 15.0 hold_eco_slew_buffer BUFx8_ASAP7_75t_L hold_eco_skew_ps 45.0 \
+                       hold_eco_endpoint_buffer HB4xp67_ASAP7_75t_R hold_eco_endpoint_setup_ps 60.0} {
   if {![info exists $name]} { set $name $value }
 }
 
@@ -187,6 +188,34 @@ foreach item $slew_nets {
   lassign $item name before
   set net [[block] findNet $name]
   puts [format "hold_eco: slew of %s from %.1f ps to %.1f ps" $name $before [load_slew $net]]
+}
+
+# Round 2 reads the extraction of round 1's route, but the repair below reads estimates and took
+# the last endpoints as met (make-signoff-6's round 2: two endpoints at 0.0 ps on the extraction
+# and no buffer). So in that round each endpoint still under the margin first gets one hold buffer
+# in front of its data pin, where its setup slack can pay for it. The endpoints are read before
+# the first insertion, which makes the path objects stale.
+if {$round == 2} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_eco_margin_ps] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set endpoint_buffers 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $hold_eco_endpoint_setup_ps} {
+      puts [format "hold_eco: %s left, setup slack %.1f ps" $name $setup]
+      continue
+    }
+    lassign [[lindex [sta::sta_to_db_pin $pin] 0] getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_eco_endpoint_buffer -load_pins [list $pin] -location [list [um $x] [um $y]] \
+      -buffer_name hold_end_$endpoint_buffers
+    incr endpoint_buffers
+    puts [format "hold_eco: %s buffered, setup slack %.1f ps" $name $setup]
+  }
+  timing_line "$endpoint_buffers endpoints buffered on the extracted view"
 }
 
 # Hold buffers only, setup kept as repair keeps it; the shift paths are repaired with the

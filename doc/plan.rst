@@ -446,8 +446,15 @@ under a hold guard, hold one flavour slower under a setup guard, a clock gate fa
 enable misses setup, and launching clock buffers slower where a hold miss has no data cell left
 to slow. It met setup at both levels (partition -40.3 to +3.4 ps, top -57.9 to +1.7 ps at
 sign-off) and took the top's hold at FF from -39.6 to -24.6 ps (runs/vt-eco.rst). It adds no
-cell, so the top's remaining hold misses and Stepping B's margins still need the ECO that routes
-again.
+cell.
+
+At the top a hold ECO stage (flow/hold_eco.tcl) follows, in two rounds, each on a fresh
+extraction of the route before it. A port register more than 45 ps after the mean clock arrival
+at SS takes its clock from the input of its leaf buffer, a net with a load over 120 ps gets a
+buffer, the endpoints under the 8 ps hold margin get hold buffers, and only the changed nets are
+routed again. The repair can take an endpoint as met that the extraction reads under the
+margin, so in the second round each endpoint still under the margin on the extraction first gets
+one hold buffer in front of its data pin.
 
 Resets
 ------

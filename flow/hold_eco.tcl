@@ -190,11 +190,11 @@ foreach item $slew_nets {
   puts [format "hold_eco: slew of %s from %.1f ps to %.1f ps" $name $before [load_slew $net]]
 }
 
-# Round 2 reads the extraction of round 1's route, but the repair below reads estimates and took
-# the last endpoints as met (make-signoff-6's round 2: two endpoints at 0.0 ps on the extraction
-# and no buffer). So in that round each endpoint still under the margin first gets one hold buffer
-# in front of its data pin, where its setup slack can pay for it. The endpoints are read before
-# the first insertion, which makes the path objects stale.
+# Round 2 reads the extraction of round 1's route, but the repair below took its last endpoints
+# as met (make-signoff-6's round 2: two endpoints at 0.0 ps on the extraction, no buffer, and
+# +8.4 ps on the stage's next reading). So in that round each endpoint still under the margin
+# first gets one hold buffer in front of its data pin, where its setup slack can pay for it. The
+# endpoints are read before the first insertion, which makes the path objects stale.
 if {$round == 2} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \

@@ -23,16 +23,11 @@ share of the area, which sign-off does not measure, is measured by ``make hold-s
 Figures
 -------
 
-Figures marked "not yet measured" have no run behind them yet. Every figure below comes from a
-base of the RTL before the repairs at the ports. Partition runs: stepb-part-11 (the ECO stage on
-make-part-2, with the flow of 78d73d8 and c397189) and signoff-b-part-11 (sign-off on its
-finished layout). Top run: stepb-top-3 (the stage's extract and repair phases on
-make-signoff-3, which stop on the cell budget). On the partition of the repaired RTL
-(make-part-5) the stage's repair changes 519 cells of the 1,502 allowed, with hold buffers at
-3.66%, its route ends with 4 violations, and after 26 swaps its sign-off (signoff-b-part-16)
-reads setup +0.4 ps at SS and hold +3.8 ps at FF, 543 cells changed (1.08% of the base), 8 data
-pins over 100 ps (worst 106.5 ps), 5 routing rule hits with 4 shorts, and one DRC marker. The
-stage has not run on a top of the repaired RTL.
+Figures marked "not yet measured" have no run behind them yet. The partition's figures come from
+stepb-part-17, the final Stepping B run on make-part-5 (the partition of the repaired RTL, with the
+stage of 21976c7), and from its sign-off, signoff-b-part-18. The top's come from stepb-top-3, the
+stage's extract and repair phases on make-signoff-3, a top of the RTL before the repairs at the
+ports, which stop on the cell budget.
 
 .. list-table::
    :header-rows: 1
@@ -43,28 +38,28 @@ stage has not run on a top of the repaired RTL.
      - partition
      - top
    * - cells added, resized, moved, removed
-     - 3% of the base's placed cells (1,504 of 50,148 in the partition, 1,410 of 47,014 at the top)
-     - 1,237 by sign-off's count: 718 added and 82 resized in the repair, 455 flavour swaps
-       after the route, none moved or removed
+     - 3% of the base's placed cells (1,502 of 50,084 in the partition, 1,410 of 47,014 at the top)
+     - 572 by sign-off's count (1.14%): 445 added, 127 resized (74 in the repair, the rest
+       flavour swaps after the route), none moved or removed
      - 1,458 in the repair (959 added, 499 resized) of 1,410 allowed (3% of 47,014), where the
        stage stops (stepb-top-3), fails
    * - data pins over 100 ps at SS
      - none
-     - 1,432 on the base; none on the repair's estimates, 26 after the route, 12 after the
-       swaps (worst 109.5 ps), fails
+     - 743 on the base; none on the repair's estimates, 26 after the route's two mend
+       rounds, 4 after the swaps (worst 102.4 ps, all on net10489), fails
      - 1,558 on the base; 88 on the repair's estimates, fails
    * - setup at SS
      - not negative
-     - +10.4 ps on the base; -32.2 ps after the route, +4.1 ps after the swaps
+     - +1.3 ps on the base; -0.9 ps after the route, +2.5 ps after the swaps
      - +5.9 ps on the base and on the repair's estimates
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
-     - +2.4 / +10.7 / +17.7 ps
+     - +3.3 / +6.7 / +11.7 ps
      - -4.7 ps at FF and +4.1 ps at SS on the base; +2.5 ps at FF and +23.4 ps at SS on the
        repair's estimates
    * - hold buffers, share of standard-cell area
      - 8%
-     - 3.52%, 3,613 buffers, all of them the base's
+     - 3.66%, 3,757 buffers (273.89 of 7,476.62 um2), one of them new
      - 4.83% on the repair's netlist, 3,703 buffers (3,663 of them the base's)
    * - equivalence with the base netlist
      - proved
@@ -76,8 +71,8 @@ stage has not run on a top of the repaired RTL.
      - not yet measured
    * - router violations, opens, shorts
      - none
-     - 30 routing rule hits (34 router violations), no open net, 6 shorts, 2 judged DRC
-       markers, fails; the base has none
+     - 16 routing rule hits (14 router violations), no open net, 2 shorts, no judged DRC
+       marker, fails; the base has none
      - not yet measured
 
 On the earlier base vt-part-1 (stepb-part-1, signoff-b-part-2) the same stage changed 1,062
@@ -87,21 +82,20 @@ violations, 6 open SRAM clock nets and 114 shorts.
 Open
 ----
 
-The partition does not meet Stepping B yet. Its route leaves 30 routing rule hits, 6 shorts and 2
-DRC markers at x 60 to 77 um, y 17 to 25 um, and 12 data pins stay over 100 ps after the flavour
-swaps (worst 109.5 ps). Setup and hold are met. The route holds the nets far from the changed
-cells, blocks the tracks beside and over the supply via stacks' pads, and spaces the SRAM clock
-nets' double-width wires by blockages. The free nets of 40 um or more get a 10% slew margin,
-their drivers sized up first and the rest buffered. In stepb-part-10, with buffers alone, that
-margin met the slew limit but crowded the band, where the route ended with 83 violations. Sized
-drivers crowd it less, but their nets are routed afresh and three nets broke the limit. The run
-record of Stepping B gives the runs and what was not tried. On make-signoff-3, then the top of
-record, the stage's repair (stepb-top-3) changes 1,458 cells, 959 added and 499 resized, against the 1,410
-(3% of 47,014) that it may change, and stops there with 88 data pins still over 100 ps on its
-estimates, hold +2.5 ps at FF and hold buffers at 4.83% of the cell area. Its base leaves 1,558
-data pins over 100 ps on its extraction, each of which needs a changed cell, so the budget binds
-until the base's routed wires meet 100 ps (the run record of Stepping B, sections "Stepping B on
-the top" and "The top on make-signoff-3's base"). The top's route, swaps and sign-off have not
-run. make-signoff-4, the top of record since, leaves 1,440 data pins over 100 ps on its
-extraction and misses hold by 6.0 ps at FF before the ECO's 10 ps uncertainty, and the stage has
-not run on it.
+The partition does not meet Stepping B yet. Its route leaves 16 routing rule hits, 14 of them with
+its 2 shorts in the crowded rows at x 17 to 23 um, y 22 to 29 um, and 4 data pins on one net stay
+over 100 ps after the flavour swaps (worst 102.4 ps). Setup and hold are met. The route holds the
+nets far from the changed cells, blocks the tracks beside and over the supply via stacks' pads, and
+spaces the SRAM clock nets' double-width wires by blockages. It is then mended in two rounds: the
+base's wire goes back on a net that the route took over the slew limit, and the nets around the
+markers of the router's checker are routed again, the second time within 2 um of them and ahead of
+the router's pass that hides shorts with held nets. The run record of Stepping B gives the runs and
+what was not tried. On make-signoff-3, then the top of record, the stage's repair (stepb-top-3)
+changes 1,458 cells, 959 added and 499 resized, against the 1,410 (3% of 47,014) that it may
+change, and stops there with 88 data pins still over 100 ps on its estimates, hold +2.5 ps at FF
+and hold buffers at 4.83% of the cell area. Its base leaves 1,558 data pins over 100 ps on its
+extraction, each of which needs a changed cell, so the budget binds until the base's routed wires
+meet 100 ps (the run record of Stepping B, sections "Stepping B on the top" and "The top on
+make-signoff-3's base"). The top's route, swaps and sign-off have not run. make-signoff-4, the top
+of record since, leaves 1,440 data pins over 100 ps on its extraction and misses hold by 6.0 ps at
+FF before the ECO's 10 ps uncertainty, and the stage has not run on it.

@@ -88,7 +88,8 @@ module top_tb;
   always @(posedge mgmt_clk) if (!mgmt_rst_n) mgmt_reset_edges++;
 
   // Core outputs are checked from the fourth clk edge of the core reset on, and reg_ack from the
-  // first mgmt_clk edge of the register reset on. Data is checked whenever its valid is high.
+  // second mgmt_clk edge of the register reset on, where the register reset clears it. Data is
+  // checked whenever its valid is high.
   always @(negedge clk) begin
     if (reset_edges >= QUIET_EDGE) begin
       check_known(0, "arr_ready", 8, arr_ready);
@@ -109,7 +110,7 @@ module top_tb;
   end
 
   always @(negedge mgmt_clk) begin
-    if (mgmt_reset_edges >= 1) begin
+    if (mgmt_reset_edges >= 2) begin
       check_known(4, "reg_ack", 1, reg_ack);
       if (reg_ack === 1'b1) check_known(5, "reg_rdata", 32, reg_rdata, 1);
     end

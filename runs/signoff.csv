@@ -21,15 +21,16 @@ uster_top,bench_cycles,15981
 uster_top,bench_dequeue_mdesc_per_s,850.3
 uster_top,bench_workload_from_ns,1868
 uster_top,bench_workload_to_ns,8924
-uster_top,cell_area_um2,7866.23
+uster_top,cell_area_um2,7475.69
 uster_top,core_area_um2,188554
 uster_top,die_area_um2,189515
 uster_top,excepted_endpoints,396
 uster_top,exceptions,9
-uster_top,hold_slack_ns,-0.024567
+uster_top,hold_slack_ns,0.008592
 uster_top,max_delays_ns,1.176
 uster_top,period_ns,1.176
-uster_top,setup_slack_ns,0.001681
-uster_top,synth_cells,17097
+uster_top,power_mw,247.217
+uster_top,setup_slack_ns,0.010048
+uster_top,synth_cells,17318
 uster_top,timed_endpoints,33796
-uster_top,wire_length_um,1.1742e+06
+uster_top,wire_length_um,1.10282e+06

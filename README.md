@@ -11,11 +11,13 @@ into a dynamic threshold and decodes the register port. The specification is
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![routed top](runs/uster_top_signoff5.png)
+![routed top](runs/uster_top_signoff6.png)
 
-The routed top of make-signoff-5 (commit 83789c0, the repaired RTL, final stage, picture by
-flow/image.tcl): the eight partitions in an L around the empty notch, M6 (blue) along the
-channels and over the partitions, M7 (pink) across them. Earlier pictures: make-signoff-4
+The routed top of make-signoff-6 (make-signoff-5's route of commit 83789c0 with the hold ECO
+stage of commits bced406 and 0173cdb, final stage, picture by flow/image.tcl): the eight
+partitions in an L around the empty notch, M6 (blue) along the channels and over the partitions,
+M7 (pink) across them. Earlier pictures: make-signoff-5
+([runs/uster_top_signoff5.png](runs/uster_top_signoff5.png)), make-signoff-4
 ([runs/uster_top_signoff4.png](runs/uster_top_signoff4.png)), make-signoff-3
 ([runs/uster_top_signoff3.png](runs/uster_top_signoff3.png)), make-signoff-2
 ([runs/uster_top_signoff2.png](runs/uster_top_signoff2.png)), make-signoff-1
@@ -25,7 +27,10 @@ channels and over the partitions, M7 (pink) across them. Earlier pictures: make-
 [runs/uster_part_final.png](runs/uster_part_final.png).
 
 **Status: not signed off.** The partition of the current RTL passes sign-off (SIGNOFF PASS,
-signoff-part-15); the top of the current RTL is being laid out again, and no top has passed.
+signoff-part-16). The top of the current RTL (make-signoff-6) passes every group of sign-off that
+reads its layout (signoff-top-15, run with `--only`), and the whole run on the layout before its
+last hold ECO round (signoff-top-14) passed the function, DRC, LVS and IR groups; no top has had
+one whole passing run. Stepping B passes at neither level.
 
 Faults found at the ports after the RTL freeze changed the RTL of both levels (Design review,
 rows L1 to L10): a lossless arrival over its limit now sets XOFF and is judged against the bound
@@ -52,20 +57,26 @@ during a register reset. The hand-off's Liberty views are now the bounded ones a
   every corner and mode (setup +10.1 ps at SS, hold +5.3 ps at FF) and leave 9 data pins over
   150 ps at SS and 10 port registers outside the clock window; sign-off in full and the own checks had not run when these figures were
   written
-  ([runs/top-route.rst](runs/top-route.rst), "nx-2 and make-signoff-5"). The top's figures
-  below come from make-signoff-4, whose RTL predates the repairs.
-- Top, ECO stages again on make-signoff-5's route (make-signoff-5a with commit 19c707a's
-  stages, make-signoff-5b with 2965b20's): the clock phase of the threshold-voltage ECO now
-  leaves port registers' clock buffers alone and the hold ECO stage buffers slow routed nets.
-  Sign-off's timing groups on make-signoff-5a (signoff-top-13) pass electrical at every corner
-  and setup (+11.5 ps at SS), and miss hold at FF by 0.6 ps on one input port path and port
-  skew on 2 of 2,811 registers (68.5 ps against 58.8 ps)
-  ([runs/top-route.rst](runs/top-route.rst), "make-signoff-5a and make-signoff-5b").
+  ([runs/top-route.rst](runs/top-route.rst), "nx-2 and make-signoff-5").
+- Top, ECO stages again on make-signoff-5's route: the clock phase of the threshold-voltage ECO
+  leaves port registers' clock buffers alone (19c707a), and the hold ECO stage buffers slow
+  routed nets, clocks each port register more than 45 ps after the mean arrival from the input
+  of its leaf buffer, and runs in two rounds, the second on a fresh extraction that gives each
+  endpoint still under the hold margin a buffer of its own (bced406, 0173cdb). make-signoff-6
+  ran round 1 with `make THREADS=8 hold-eco-top` and round 2 by hand with the stage's command
+  on round 1's database. Sign-off's layout groups on it (signoff-top-15) pass: setup +10.0 ps at
+  SS, hold +8.6 ps at FF, no data pin over 150 ps, every port register within 46.1 ps of the
+  mean, routing, LVS, IR (1.68% VDD, 1.70% VSS) and power (247.2 mW at TT). The whole run on
+  make-signoff-5b (signoff-top-14) passed bench, mutants (29 of 30, 19 of 20), coverage, gate
+  simulation, equivalence and DRC, and missed only hold by 0.6 ps and port skew on 2 registers,
+  the misses that make-signoff-6 removed. The own checks on make-signoff-6 (own-checks-top-8)
+  pass scan shift, the four-state reset, clock slew, the floorplan, flat timing and the IR sum,
+  and fail the plan's clock targets ([runs/top-route.rst](runs/top-route.rst), "make-signoff-6").
 
-The flow changed since make-signoff-4 in ways that no signed-off top shows yet: the partition's
-bounded views (ed24368), clock gates sharing one drop (11e0b60), the reset tree's leaves kept
-apart (558685b), routing blockages over and beside the supply via pads (aeb58cf), and a hold
-ECO stage after the threshold-voltage swaps (f3e3dcd), which has not yet run.
+make-signoff-5 and make-signoff-6, which reuses its route, are the first tops with the partition's bounded views (ed24368), clock
+gates sharing one drop (11e0b60), the reset tree's leaves kept apart (558685b), routing
+blockages over and beside the supply via pads (aeb58cf) and the hold ECO stage (f3e3dcd,
+bced406, 0173cdb).
 
 Every miss is listed in [signoff/pending](signoff/pending).
 
@@ -74,29 +85,30 @@ Every miss is listed in [signoff/pending](signoff/pending).
 Figures come from the runs named; the run table ([runs/runs.rst](runs/runs.rst)) gives the
 commit of each. The partition's figures come from sign-off's run on its extracted layout
 (signoff-part-14 on make-part-5, commit e60e4fe), which reads the SRAM's typical-only view, so
-paths through the SRAM are estimates. The top's come from its sign-off run signoff-top-10 on
-make-signoff-4 (commit e77bd0a, the RTL before the repairs at the ports) and from the project's
-own checks on that layout (own-checks-top-7); the top of the current RTL has reached its global
-route (make-signoff-5).
+paths through the SRAM are estimates. The top's come from sign-off's runs on
+make-signoff-6 (signoff-top-15, the groups that read the layout) and on make-signoff-5b
+(signoff-top-14, the whole run), and from the project's own checks on make-signoff-6
+(own-checks-top-8); rows that name make-signoff-4 (commit e77bd0a, the RTL before the repairs at
+the ports) have not been measured again.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition +1.3 ps (the same on the extracted route before the threshold-voltage ECO, which needed no setup swap); top +10.1 ps (make-signoff-5; +3.8 ps on make-signoff-4) | signoff-part-14, make-part-5, signoff-top-11, make-signoff-5 |
-| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.7 ps (9 endpoints under the 15 ps margin after the swaps); top +5.3 ps at FF in both modes after the hold ECO's 13 buffers (100 endpoints under 15 ps at the final stage; make-signoff-4 missed by 7.3 ps) | signoff-part-14, make-part-5, signoff-top-11, make-signoff-5 |
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns), 35 ps uncertainty, 5% OCV | partition +1.3 ps (the same on the extracted route before the threshold-voltage ECO, which needed no setup swap); top +10.0 ps (make-signoff-6) | signoff-part-16, make-part-5, signoff-top-15 |
+| hold at FF | 5 ps uncertainty (15 ps margin kept for Stepping B) | partition +11.7 ps (9 endpoints under the 15 ps margin after the swaps); top +8.6 ps at FF in both modes after the hold ECO's two rounds (40 hold buffers; 56 endpoints under 15 ps at the final stage) | signoff-part-16, make-part-5, signoff-top-15, make-signoff-6 |
 | register clock | 100 MHz, asynchronous | constrained; bridge crossing bounded by set_max_delay | early-1 |
 | port budgets | arrivals 500 ps, dequeues 590, PFC in 420, PFC out 530, register port 4.0 ns | in the SDC; sign-off's sdc and constrained groups pass | signoff-top-10 |
-| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: electrical passes at every corner and mode, every clock tree pin at or under 70.0 ps at SS; top (make-signoff-5): 9 data pins over 150 ps at SS, none at TT or FF (worst 175.6 ps); worst clock tree pin 71.2 ps at the final stage (make-signoff-4: 69.0 ps at SS on the own check) | signoff-part-14, own-checks-part-7, signoff-top-11, make-signoff-5, own-checks-top-7 |
-| Vt mix | SLVT at most 25% of cells | partition 2.2% of 50,084 cells; top 8.8% of 47,014 | own-checks-part-7, own-checks-top-7 |
+| max transition | 150 ps data (flow repairs to 100), 80 ps clock | partition: electrical passes at every corner and mode, every clock tree pin at or under 70.0 ps at SS; top (make-signoff-6): electrical passes at every corner and mode (worst data pin 120.1 ps at SS on make-signoff-5b), every clock tree pin at or under 71.2 ps at SS | signoff-part-16, own-checks-part-7, signoff-top-14, signoff-top-15, own-checks-top-8 |
+| Vt mix | SLVT at most 25% of cells | partition 2.2% of 50,084 cells; top 7.7% of 45,834 | own-checks-part-7, own-checks-top-8 |
 | partition outline | 1.6:1 at 52% starting utilization | core 160.272 x 100.170 um (1.600), fixed at its RTL-freeze size; 52.8% at the start for the current netlist; die 16,337 um2 against the goal of 16,400 | own-checks-part-7, signoff-part-14 |
-| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean (make-part-5); top routed on M2-M7: make-signoff-5 ends with no router violation after its hold ECO's route, and sign-off's routing and LVS checks pass (DRC not yet run on it); make-signoff-4 had one short to a VSS via pad on M4 with M4.AUX.3 markers | make-part-5, signoff-part-14, make-signoff-5, signoff-top-12, make-signoff-4 |
+| routing layers | partition M1-M5, top M7, M8-M9 power | partition routed on M2-M5 with no router violation, DRC and LVS clean (make-part-5); top routed on M2-M7 with no router violation after the hold ECO's rounds; sign-off's routing and LVS pass on make-signoff-6, and its DRC deck finds no marker on make-signoff-5b (not run on make-signoff-6) | make-part-5, signoff-part-16, make-signoff-6, signoff-top-15, signoff-top-14 |
 | channels | at most 12 um | 11.88 um between columns, 11.07 um between rows | own-checks-top-7 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% (fed over its M5 pins); top 1.79% VDD and 1.69% VSS; the own sum check passes at 2.005% and 1.876% | signoff-part-14, signoff-top-10, own-checks-top-7 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.21% (fed over its M5 pins); top 1.68% VDD and 1.70% VSS; the own sum check passes at 1.895% and 1.904% | signoff-part-16, signoff-top-15, own-checks-top-8 |
 | sustained rate | 850 M descriptors/s each way | 850.3 arrivals, 850.3 dequeues per partition | bench workload |
 | size | about 23,000 cells per partition, 14,000 at the top (the specification's estimate); the plan derives 40,500 and 17,100 from the flip-flops each unit needs | 42,569 per partition (make-part-5) and 17,251 at the top (make-signoff-4's RTL; synthesis maps without ABC's AIG rewriting); 50,084 placed in the partition, 47,014 at the top (make-signoff-4), 45,731 at the global route of make-signoff-5 | make-part-5, top6, make-signoff-4, make-signoff-5 |
-| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 17 of 20; top 28 of 30 and 17 of 20 on the bench of 62f771e | signoff-part-14, mutants-4 |
-| coverage | 90% of lines and branches at each level | partition 100% and 100%; top 100% and 98.0% before the repairs | signoff-part-14, coverage-1 |
-| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 36.9 ps at SS and 30.7 ps at FF, insertion 270.4 ps at most at SS; port registers 22.0 ps from their mean; top clk 106.7 ps at SS and 90.2 ps at FF, insertion 563.6 ps at SS (mgmt_clk 14.0 ps, 157.0 ps); port registers within sign-off's 58.8 ps window at every corner on make-signoff-4, 10 of 2,811 outside it at SS on make-signoff-5 (signoff-top-11) | own-checks-part-7, signoff-part-14, own-checks-top-7, signoff-top-10 |
-| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition on make-part-5, the repaired RTL (stepb-part-15, signoff-b-part-16): 25 groups pass, among them slack (setup +0.4 ps at SS, hold +3.8 ps at FF), equiv, frozen and goals (543 cells changed, 1.08% of the base), hold buffers 3.66%; open: 8 data pins over 100 ps (worst 106.5 ps), 5 routing rule hits with 4 shorts between signal nets, and one DRC marker (M3.S.6). Partition on make-part-2, the RTL before the repairs (stage of c397189): 24 groups pass, among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF), equiv, frozen and parasitics; 1,237 cells changed of the 1,504 (3%) that the ECO may change, hold buffers 3.52%; open: 12 data pins over 100 ps (worst 109.5 ps) and the route's 34 violations (30 rule hits, 6 LVS shorts, 2 DRC markers). Top (on make-signoff-3): the base leaves 1,558 data pins over 100 ps on its extraction; the repair changes 1,458 cells against the 1,410 (3%) that the ECO may change and stops there, with 88 pins over 100 ps left on its estimates and hold buffers at 4.83%; route and sign-off not run ([doc/eco_record.rst](doc/eco_record.rst)) | stepb-part-15, signoff-b-part-16, stepb-part-11, signoff-b-part-11, stepb-top-3 |
+| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | signoff-part-16, signoff-top-14 |
+| coverage | 90% of lines and branches at each level | partition 100% and 100%; top 99.8% of lines and 99.5% of branches | signoff-part-16, signoff-top-14 |
+| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 36.9 ps at SS and 30.7 ps at FF, insertion 270.4 ps at most at SS; port registers 22.0 ps from their mean; top clk 126.5 ps at SS, insertion 586.9 ps at SS (mgmt_clk 13.9 ps, 157.4 ps); port registers within sign-off's 58.8 ps window at every corner (worst 46.1 ps at SS) | own-checks-part-7, signoff-part-16, own-checks-top-8, signoff-top-15 |
+| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition on make-part-5, the repaired RTL (stepb-part-17, signoff-b-part-18): 26 groups pass, among them slack (setup +2.5 ps at SS, hold +3.3 ps at FF), equiv, frozen, goals (572 cells changed, 1.14% of the base) and DRC, hold buffers 3.66%; open: 4 data pins over 100 ps on one net (worst 102.4 ps), 16 routing rule hits with 2 shorts between signal nets. The Stepping B top has not run on the current base. Partition on make-part-2, the RTL before the repairs (stage of c397189): 24 groups pass, among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF), equiv, frozen and parasitics; 1,237 cells changed of the 1,504 (3%) that the ECO may change, hold buffers 3.52%; open: 12 data pins over 100 ps (worst 109.5 ps) and the route's 34 violations (30 rule hits, 6 LVS shorts, 2 DRC markers). Top (on make-signoff-3): the base leaves 1,558 data pins over 100 ps on its extraction; the repair changes 1,458 cells against the 1,410 (3%) that the ECO may change and stops there, with 88 pins over 100 ps left on its estimates and hold buffers at 4.83%; route and sign-off not run ([doc/eco_record.rst](doc/eco_record.rst)) | stepb-part-17, signoff-b-part-18, stepb-part-11, signoff-b-part-11, stepb-top-3 |
 
 ## Closed and open
 
@@ -108,30 +120,28 @@ the self-checking top-level testbench (twelve runs, all passing, including the s
 run, with checks of every repair that fail on the RTL before it) with mutants above the bar at
 both levels, the reset crossing check (in CI), constraints for both modes at both levels, scan
 stitched by location at both levels, the floorplan check, and the partition of the current RTL:
-built by `make` from a clean clone in 90 minutes (make-part-5) and signed off (signoff-part-15,
-SIGNOFF PASS), with every own check that applies to it passing.
+built by `make` from a clean clone in 90 minutes (make-part-5) and signed off (signoff-part-16,
+SIGNOFF PASS), with every own check that applies to it passing. At the top of the current RTL
+(make-signoff-6) every sign-off group that reads the layout passes, as do flat timing, scan
+shift, the four-state reset, clock slew and the IR sum.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- the top of the current RTL (make-signoff-5a, signoff-top-13): hold at FF misses by 0.6 ps on
-  one input port path (deq_ready[5] to commit_valid[5]) whose cause is not yet found, and 2 of
-  2,811 port registers lie outside sign-off's 58.8 ps window at SS (worst a dequeue skid register
-  68.5 ps after the mean, clocked through a 15-buffer gate drop). Routing and LVS passed on
-  make-signoff-5 (signoff-top-12); DRC, IR, the function groups, the own checks, flat timing and
-  the hand-off have not run on a top of the current RTL;
-- the top's clock against the plan: clk skew 106.7 ps and insertion 563.6 ps at SS on
-  make-signoff-4 against 60 and about 500, set by the partition pins' lead;
-- flat timing on make-signoff-4 fails on hold (-13.4 ps at FF) with the partition's earlier
-  views; the bounded views, which read within 2 ps of flat timing on make-signoff-3
-  ([runs/partition-views.rst](runs/partition-views.rst)), are what the final stage and the
-  hand-off now write, and no top has been signed off over them;
-- the top's hand-off has been run only on a stand-in (views-4), not on a routed top;
-- the top's sign-off figures are not yet written to runs/signoff.csv, which sign-off's record
-  group compares (they are written with `--record` on the layout that passes);
+- the top has had no whole passing sign-off run: make-signoff-6 was signed off with `--only`
+  on the groups that read its layout (signoff-top-15), and its DRC, function, equivalence and SDC
+  groups ran only on make-signoff-5b, the layout before its last hold ECO round, whose netlist
+  differs by three buffers (signoff-top-14); the record's excepted endpoint count (404 against
+  396) is not yet written; make-signoff-6's round 2 ran by hand on the database of round 1, not
+  from `make`;
+- the top's clock against the plan: clk skew 126.5 ps and insertion 586.9 ps at SS on
+  make-signoff-6 against 60 and about 500, set by the partition pins' lead;
+- the top's hand-off has been run only on a stand-in (views-4), not on a routed top, and bump
+  currents and the coverage report were not run on make-signoff-6;
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count
   (the plan derives the size from the flip-flops);
-- Stepping B: see the table above and [doc/eco_record.rst](doc/eco_record.rst), whose figures
-  come from bases of the RTL before the repairs; at the top the base left more data pins over
-  100 ps than the ECO's 3% of cells can repair;
+- Stepping B: see the table above and [doc/eco_record.rst](doc/eco_record.rst); the partition
+  still has 2 shorts, 16 rule hits and 4 data pins over 100 ps, and the top's figures come from a
+  base of the RTL before the repairs, where the base left more data pins over 100 ps than the
+  ECO's 3% of cells can repair;
 - the ECO that adds cells at the top has not run to a routed result ([runs/top-eco.rst](runs/top-eco.rst));
 - `make signoff` has not built both levels in one call from a clean checkout, and it does not yet
   run the Stepping B stages.

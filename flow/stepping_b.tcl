@@ -1124,12 +1124,19 @@ if {$phase eq "restore"} {
 # net is never routed again, so the free nets are routed across its wire and the short is never
 # reported. The second round frees every net within a wider halo of the markers that check_drc
 # finds, held ones included, and ends after pass 22.
+#
+# The second round keeps the wires of the nets that it frees. With its fixed nets the router turns
+# its first passes into incremental ones, which leave a routed net alone, so the free nets are
+# only ripped up where a marker lies and the rest of each stays as it was. Destroyed and routed
+# afresh, the 383 nets of stepb-part-17 gave 3,101 violations after the first pass and 14 after
+# pass 22, moved a few um from the markers, and net10489 went from 75.1 to 85.4 um and over the
+# slew limit. A long net held for its slew in the route stays held unless a marker names it.
 set mend_rounds {
-  mend   {restored mended markers_routed stepb_mend_halo_um stepb_route_iterations}
-  remend {mended remended markers_mended stepb_remend_halo_um stepb_remend_iterations}
+  mend   {restored mended markers_routed stepb_mend_halo_um stepb_route_iterations destroyed}
+  remend {mended remended markers_mended stepb_remend_halo_um stepb_remend_iterations kept}
 }
 if {[dict exists $mend_rounds $phase]} {
-  lassign [dict get $mend_rounds $phase] input output marker_file halo_name iterations_name
+  lassign [dict get $mend_rounds $phase] input output marker_file halo_name iterations_name free_wires
   set halo_um [set $halo_name]
   set iterations [set $iterations_name]
   load_kit
@@ -1160,16 +1167,33 @@ if {[dict exists $mend_rounds $phase]} {
   }
 
   set free [nets_around $markers [dbu $halo_um]]
-  foreach name $access_nets { dict set free $name 1 }
   foreach name $restored { dict unset free $name }
+  set slew_held 0
+  if {$free_wires eq "kept"} {
+    set named {}
+    foreach marker $markers {
+      foreach source [lindex $marker 6] {
+        if {[regexp {^net:(.+)$} $source -> name]} { dict set named $name 1 }
+      }
+    }
+    set stream [open $dir/reports/slew_held_nets]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      if {[dict exists $free $name] && ![dict exists $named $name]} { dict unset free $name; incr slew_held }
+    }
+    close $stream
+  }
+  foreach name $access_nets { dict set free $name 1 }
+  set destroyed 0
   foreach name [dict keys $free] {
+    if {$free_wires eq "kept" && $name ni $access_nets} continue
     set net [[block] findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
   }
   set held [hold_wires $free]
   set blockages [wide_wire_blockages]
   set track_blockages [lindex [held_pad_track_blockages $held] 0]
-  puts "stepping_b: [llength $markers] markers, [dict size $free] nets within $halo_um um of them routed again, [dict size $held] held"
+  puts "stepping_b: [llength $markers] markers, [dict size $free] nets within $halo_um um of them free, $destroyed of them\
+    routed afresh, [dict size $held] held, $slew_held of them for their slew"
 
   set router_log $dir/reports/${phase}_pass.log
   utl::teeFileBegin $router_log
@@ -1203,6 +1227,8 @@ if {[dict exists $mend_rounds $phase]} {
 
   set file [open $dir/reports/stepping_b.figures a]
   puts $file "${phase}_nets_rerouted [dict size $free]"
+  puts $file "${phase}_nets_routed_afresh $destroyed"
+  puts $file "${phase}_nets_held_for_slew $slew_held"
   puts $file "${phase}_router_violations $violations"
   close $file
   puts "figure: ${phase}_router_violations $violations"

@@ -24,8 +24,8 @@ Figures
 -------
 
 Figures marked "not yet measured" have no run behind them yet. The partition's figures come from
-stepb-part-17, the final Stepping B run on make-part-5 (the partition of the repaired RTL, with the
-stage of 21976c7), and from its sign-off, signoff-b-part-18. The top's come from stepb-top-3, the
+stepb-part-19, the final Stepping B run on make-part-5 (the partition of the repaired RTL, with the
+stage of c0732a6), and from its sign-off, signoff-b-part-19, which passes. The top's come from stepb-top-3, the
 stage's extract and repair phases on make-signoff-3, a top of the RTL before the repairs at the
 ports, which stop on the cell budget.
 
@@ -39,22 +39,22 @@ ports, which stop on the cell budget.
      - top
    * - cells added, resized, moved, removed
      - 3% of the base's placed cells (1,502 of 50,084 in the partition, 1,410 of 47,014 at the top)
-     - 572 by sign-off's count (1.14%): 445 added, 127 resized (74 in the repair, the rest
+     - 546 by sign-off's count (1.09%): 445 added, 101 resized (74 in the repair, the rest
        flavour swaps after the route), none moved or removed
      - 1,458 in the repair (959 added, 499 resized) of 1,410 allowed (3% of 47,014), where the
        stage stops (stepb-top-3), fails
    * - data pins over 100 ps at SS
      - none
-     - 743 on the base; none on the repair's estimates, 26 after the route's two mend
-       rounds, 4 after the swaps (worst 102.4 ps, all on net10489), fails
+     - 743 on the base; none on the repair's estimates, 18 after the route's two mend
+       rounds, none after the swaps (worst 99.99 ps)
      - 1,558 on the base; 88 on the repair's estimates, fails
    * - setup at SS
      - not negative
-     - +1.3 ps on the base; -0.9 ps after the route, +2.5 ps after the swaps
+     - +1.3 ps on the base; -1.0 ps after the route, +0.06 ps after the swaps
      - +5.9 ps on the base and on the repair's estimates
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
-     - +3.3 / +6.7 / +11.7 ps
+     - +3.6 / +6.7 / +11.7 ps
      - -4.7 ps at FF and +4.1 ps at SS on the base; +2.5 ps at FF and +23.4 ps at SS on the
        repair's estimates
    * - hold buffers, share of standard-cell area
@@ -71,8 +71,7 @@ ports, which stop on the cell budget.
      - not yet measured
    * - router violations, opens, shorts
      - none
-     - 16 routing rule hits (14 router violations), no open net, 2 shorts, no judged DRC
-       marker, fails; the base has none
+     - none, and no judged DRC marker
      - not yet measured
 
 On the earlier base vt-part-1 (stepb-part-1, signoff-b-part-2) the same stage changed 1,062
@@ -82,15 +81,14 @@ violations, 6 open SRAM clock nets and 114 shorts.
 Open
 ----
 
-The partition does not meet Stepping B yet. Its route leaves 16 routing rule hits, 14 of them with
-its 2 shorts in the crowded rows at x 17 to 23 um, y 22 to 29 um, and 4 data pins on one net stay
-over 100 ps after the flavour swaps (worst 102.4 ps). Setup and hold are met. The route holds the
-nets far from the changed cells, blocks the tracks beside and over the supply via stacks' pads, and
-spaces the SRAM clock nets' double-width wires by blockages. It is then mended in two rounds: the
-base's wire goes back on a net that the route took over the slew limit, and the nets around the
-markers of the router's checker are routed again, the second time within 2 um of them and ahead of
-the router's pass that hides shorts with held nets. The run record of Stepping B gives the runs and
-what was not tried. On make-signoff-3, then the top of record, the stage's repair (stepb-top-3)
+The partition meets Stepping B, with little to spare: setup passes by 0.06 ps at SS and the worst
+data pin reads 99.99 ps. The route holds the nets far from the changed cells, blocks the tracks
+beside and over the supply via stacks' pads, and spaces the SRAM clock nets' double-width wires by
+blockages. It is then mended in two rounds. The base's wire goes back on a net that the route took
+over the slew limit, and the nets around the markers of the router's checker are routed again.
+The second round keeps their wires, so that the router repairs them where the markers lie, and
+ends ahead of the router's pass that hides shorts with held nets. The run record of Stepping B
+gives the runs and what was not tried. On make-signoff-3, then the top of record, the stage's repair (stepb-top-3)
 changes 1,458 cells, 959 added and 499 resized, against the 1,410 (3% of 47,014) that it may
 change, and stops there with 88 data pins still over 100 ps on its estimates, hold +2.5 ps at FF
 and hold buffers at 4.83% of the cell area. Its base leaves 1,558 data pins over 100 ps on its

@@ -16,6 +16,25 @@ uster_part,setup_slack_ns,0.00131
 uster_part,synth_cells,42569
 uster_part,timed_endpoints,32882
 uster_part,wire_length_um,344685
+uster_part_b,bench_arrival_mdesc_per_s,850.3
+uster_part_b,bench_cycles,15981
+uster_part_b,bench_dequeue_mdesc_per_s,850.3
+uster_part_b,bench_workload_from_ns,1868
+uster_part_b,bench_workload_to_ns,8924
+uster_part_b,cell_area_um2,7476.62
+uster_part_b,core_area_um2,16054.4
+uster_part_b,die_area_um2,16336.9
+uster_part_b,eco_cells_changed,546
+uster_part_b,eco_changed_fraction,0.0109017
+uster_part_b,excepted_endpoints,0
+uster_part_b,exceptions,2
+uster_part_b,hold_slack_ns,0.003554
+uster_part_b,period_ns,1.176
+uster_part_b,power_mw,28.2164
+uster_part_b,setup_slack_ns,6.3e-05
+uster_part_b,synth_cells,50084
+uster_part_b,timed_endpoints,32882
+uster_part_b,wire_length_um,345431
 uster_top,bench_arrival_mdesc_per_s,850.3
 uster_top,bench_cycles,15981
 uster_top,bench_dequeue_mdesc_per_s,850.3

@@ -792,9 +792,14 @@ proc wide_wire_blockages {} {
   return $blockages
 }
 
-# The rail stacks' pads on M3 and M4 are covered for the route (flow/pad_tracks.tcl). A held
-# wire on a covered track keeps it.
+# The rail stacks' pads on M3 and M4 are covered for the route (flow/pad_tracks.tcl), and at the
+# top the channel stacks' pads on M6 and M7 too, as the top's route and hold ECO stages cover them.
+# A held wire on a covered track keeps it.
 proc held_pad_track_blockages {held} {
+  global partition route_pad_stacks route_pad_layers
+  set stacks {M2}
+  set layers {M3 M4}
+  if {[info exists partition]} { lassign [list $route_pad_stacks $route_pad_layers] stacks layers }
   set bin 5000
   set keep {}
   set paths [odb::new_dbWirePathItr]
@@ -806,7 +811,7 @@ proc held_pad_track_blockages {held} {
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $item]} {
         set layer [[odb::dbWirePathShape_layer_get $item] getName]
-        if {$layer ni {M3 M4}} continue
+        if {$layer ni $layers} continue
         set shape [odb::dbWirePathShape_shape_get $item]
         set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         for {set x [expr {[$shape xMin] / $bin}]} {$x <= [$shape xMax] / $bin} {incr x} {
@@ -815,7 +820,7 @@ proc held_pad_track_blockages {held} {
       }
     }
   }
-  return [supply_pad_track_blockages {M2} {M3 M4} $keep $bin]
+  return [supply_pad_track_blockages $stacks $layers $keep $bin]
 }
 
 # The detailed router takes the repaired database as it stands: the nets that lost their wires are
@@ -847,9 +852,11 @@ if {$phase eq "route"} {
   # stepb-part-4). Held as special nets instead, they crashed its write-back. STEPB_HOLD frees
   # some nets for the router to move, the SRAM clock nets never: those with M1 or M2 over a
   # changed cell (clear), or with M1 to M4 within STEPB_HALO um of one (near). With every net
-  # held, the new nets in the band above the south pins kept 300 violations.
+  # held, the new nets in the band above the south pins kept 300 violations. The top has no SRAM
+  # clock to keep, and holds nothing (none), as its hold ECO stage does (flow/hold_eco.tcl).
   set hold_mode [expr {[info exists ::env(STEPB_HOLD)] && $::env(STEPB_HOLD) ne "" ? $::env(STEPB_HOLD) : "all"}]
-  if {$hold_mode ni {all clear near}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all, clear or near)" }
+  if {$hold_mode ni {all clear near none}} { error "stepping_b: STEPB_HOLD is '$hold_mode' (all, clear, near or none)" }
+  if {$hold_mode eq "none" && ![info exists partition]} { error "stepping_b: STEPB_HOLD=none is for the top only" }
   set halo 0
   set free_layers {M1 M2 V1 V2}
   if {$hold_mode eq "near"} {
@@ -861,7 +868,11 @@ if {$phase eq "route"} {
   # free nets, less those held for their slew where no M1 or M2 of theirs lies over a changed cell
   set free {}
   set slew_held 0
-  if {$hold_mode ne "all"} {
+  if {$hold_mode eq "none"} {
+    foreach net [[block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { dict set free [$net getName] 1 }
+    }
+  } elseif {$hold_mode ne "all"} {
     set stream [open $dir/reports/changed_cells]
     set changed [split [string trim [read $stream]] "\n"]
     close $stream

@@ -23,8 +23,9 @@ endef
 # stepb_route LEVEL, BASE, PHASE, file of the nets routed again for access
 STEPB_ROUTE_TRIES ?= 6
 # nets the router may move besides the changed ones: none (all), those with M1 or M2 over a changed
-# cell (clear), or those with M1 to M4 within STEPB_HALO um of one (near)
+# cell (clear), those with M1 to M4 within STEPB_HALO um of one (near), or every net (none, the top)
 STEPB_HOLD ?= near
+STEPB_HOLD_TOP ?= none
 STEPB_HALO ?= 1.0
 define stepb_route
 	@rm -f $(@D)/reports/$(4)
@@ -70,6 +71,7 @@ $(STEPB_TOP)/inputs.hash: $(STEPB_PART)/uster_part_slow.lib FORCE
 $(STEPB_TOP)/repaired.odb: $(STEPB_TOP)/inputs.hash
 	$(call stepb_phase,uster_top,extract,$(STEPB_BASE_TOP))
 	$(call stepb_phase,uster_top,repair,$(STEPB_BASE_TOP))
+$(STEPB_TOP)/routed.odb: STEPB_HOLD = $(STEPB_HOLD_TOP)
 $(STEPB_TOP)/routed.odb: $(STEPB_TOP)/repaired.odb
 	$(call stepb_route,uster_top,$(STEPB_BASE_TOP),route,access_nets)
 $(STEPB_TOP)/stepping_b.gds: $(STEPB_TOP)/routed.odb

@@ -123,16 +123,16 @@ timing view.
 ==================  =============  ===================================================  ====================
 tree                planned at SS  measured                                             run
 ==================  =============  ===================================================  ====================
-partition, clk      about 260 ps   240.6 ps mean and 257.6 ps at most at SS, 147.7 ps   make-part-2
-                                   at most at FF, skew 43.4 ps at SS
-top, clk            about 500 ps   563.6 ps at SS, skew 106.7 ps                        own-checks-top-7
-top, clk, tree      about 500 ps   479.9 ps mean and 579.4 ps at most at SS             make-top-1
-stage
-top, mgmt_clk       not planned    157.0 ps, skew 14.0 ps                               own-checks-top-7
+partition, clk      about 260 ps   270.4 ps at most at SS (earliest 233.5 ps), 152.5    own-checks-part-7
+                                   ps at most at FF, skew 36.9 ps at SS
+top, clk            about 500 ps   586.9 ps at most at SS (earliest 460.4 ps), 340.2    own-checks-top-9
+                                   ps at most at FF, skew 126.5 ps at SS
+top, mgmt_clk       not planned    157.4 ps at most at SS, skew 13.9 ps                 own-checks-top-9
 ==================  =============  ===================================================  ====================
 
-The top's figures come from make-signoff-4 (commit e77bd0a), whose routed tree reads 498.3 ps
-mean and 563.6 ps at most at SS on the flow's extraction, and from make-top-1's tree stage.
+The top's figures come from its layout of record, make-signoff-7 (commit df6d5f3), on the flow's
+extraction. Its port registers lie within 46.1 ps of their mean clock arrival at SS, inside
+sign-off's window of 58.8 ps (signoff-top-16).
 
 Resets
 ------
@@ -171,25 +171,19 @@ about 12 mA per VDD bump.
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add.
 Both analyses assume 1.2 mW for each SRAM, so every IR figure is an estimate.
 
-=========  ======  ==========================================================  ==============
-level      share   measured                                                    run
-=========  ======  ==========================================================  ==============
-partition  1%      0.21% on VDD, 0.18% on VSS, fed at its M5 supply pins       signoff-part-9
-top        2%      4.20% on VSS and 4.04% on VDD with M8 1.6 um every 20 um    top-power-1
-top        2%      1.74% on VSS and 1.72% on VDD with the current grid,        m8w
-                   built again on the same routed layout
-top        2%      1.69% on VSS and 1.67% on VDD, routed over it               signoff-top-9
-top        2%      1.69% on VSS and 1.79% on VDD, routed with the channels'    signoff-top-10
-                   stacks at three cut rows
-top        2%      1.69% on VSS and 1.71% on VDD with the channels' stacks     ir-r3
-                   at three cut rows, built again on make-signoff-2's layout
-both       3%      1.876% on VSS and 2.005% on VDD, added by the own sum       own-checks-top-7
-                   check from both sign-off reports
-=========  ======  ==========================================================  ==============
+=========  ======  ==========================================  ====================
+level      share   measured                                    run
+=========  ======  ==========================================  ====================
+partition  1%      0.21% on VDD and 0.20% on VSS, fed at its   signoff-part-17
+                   M5 supply pins
+top        2%      1.68% on VDD and 1.70% on VSS               signoff-top-16
+both       3%      1.895% on VDD and 1.904% on VSS, added by   own-checks-top-9
+                   the own sum check from both reports
+=========  ======  ==========================================  ====================
 
-Sign-off's power run gives the partition 28.0 mW (signoff-part-9) and the top 248.4 mW in all,
-each partition counted with the 28.02 mW of its own run (signoff-top-10). Both rest on
-the SRAM's typical model and are estimates.
+Sign-off's power run gives the partition 28.2 mW (signoff-part-17) and the top 247.2 mW in all,
+each partition counted with the power of its own run (signoff-top-16). Both rest on the SRAM's
+typical model and are estimates.
 
 Scan
 ----
@@ -201,16 +195,15 @@ cells, so ``scan_out`` gives the shifted-in stream, possibly inverted, after the
 ==========================  =========================  ========  ====================================
 chains                      ``scan_in``, ``scan_out``  clock     length
 ==========================  =========================  ========  ====================================
-partition ``p``, four       ``4p`` to ``4p+3``         clk       1,974 or 1,975 flip-flops
-top                         32 to 34                   clk       about 1,996 flip-flops each
-                                                                 (top-place-2)
-top                         35                         mgmt_clk  86 flip-flops (top-place-2)
+partition ``p``, four       ``4p`` to ``4p+3``         clk       1,932 or 1,933 flip-flops
+top                         32 to 34                   clk       2,180 or 2,181 flip-flops
+top                         35                         mgmt_clk  86 flip-flops
 ==========================  =========================  ========  ====================================
 
 The flow stitches the chains by location, and at the top again after the clock tree, leaf net by
-leaf net, keeping their ports, clocks and lengths. A partition chain shifts in about 19.8 us. The
-scan shift simulation passes on the partition's 4 chains and on the top's 36 (own-checks-part-6
-and own-checks-top-7, on make-signoff-4).
+leaf net, keeping their ports, clocks and lengths. A top chain on ``clk`` shifts in about 21.8 us. The
+scan shift simulation passes on the partition's 4 chains and on the top's 36 (own-checks-top-9,
+on make-part-5 and make-signoff-7).
 
 Views
 -----
@@ -319,13 +312,13 @@ target                                   builds
 Known limits
 ------------
 
-The partition passes sign-off (signoff-part-9, SIGNOFF PASS) with setup +10.4 ps at SS and hold
-+11.6 ps at FF. Its setup rests on the SRAM's typical model and is an estimate. The top does not
-pass. Its layout of record, make-signoff-4 (commit e77bd0a), was built by make over the
-partition of record, and every top figure below comes from it unless another run is named. Its
-setup (+5.4 ps at SS), port skew and IR drop pass sign-off, and hold misses by 7.3 ps at FF on 7
-input port registers. The flow has changed three times since (the partition's bounded views,
-shared gate drops and the reset tree's leaves), judged at the top's global route only.
+Both levels pass sign-off. The partition's layout of record, make-part-5 (commit e60e4fe), passes
+with setup +1.3 ps at SS and hold +11.7 ps at FF (signoff-part-17, SIGNOFF PASS). Its setup rests
+on the SRAM's typical model and is an estimate. The top's, make-signoff-7 (commit df6d5f3, built
+by make over make-part-5), passes with setup +10.0 ps at SS and hold +8.6 ps at FF
+(signoff-top-16, SIGNOFF PASS). Flat timing over both netlists reads setup +1.3 ps at SS and hold
++8.6 ps at FF (own-checks-top-9). The Stepping B partition passes its own sign-off
+(signoff-b-part-19).
 
 .. list-table::
    :header-rows: 1
@@ -335,41 +328,19 @@ shared gate drops and the reset tree's leaves), judged at the top's global route
      - figure
      - source
    * - top clock tree
-     - clk skew 106.7 ps and insertion 563.6 ps at SS, against 60 ps and about 500 ps; every clock
-       tree pin under 80 ps at every corner
-     - own-checks-top-7
-   * - top hold
-     - -7.3 ps at FF on 7 endpoints, input port registers (``pfc_rx_valid[4]`` into
-       ``part_rx_valid[4]``) and a few paths between top registers
-     - signoff-top-10
-   * - top data transition
-     - 3 pins over 150 ps at SS, 2 at TT, 1 at FF (worst 158.7 ps)
-     - signoff-top-10
-   * - top routing and LVS
-     - one short, a signal wire across a VSS via pad on M4 at (103.44, 122.57) um in the row
-       channel beside partition 3's pins, the router's one violation
-     - signoff-top-10
-   * - top DRC
-     - one rule beyond a stock block's (M4.AUX.3, 2 markers) at the router's M4 short
-     - signoff-top-10
-   * - flat timing across both levels
-     - hold -13.4 ps at FF from a partition output, up to 20.8 ps worse than either level alone,
-       since write_timing_model's views hold no derates, one arc per output and scalar input
-       checks; setup passes flat (+3.8 ps at SS). The bounded views now written by the final
-       stage read within 2 ps of flat on make-signoff-3 (views-2), and no layout has been built
-       over them yet
-     - own-checks-top-7
+     - clk skew 126.5 ps and insertion 586.9 ps at SS, against the plan's 60 ps and about 500 ps;
+       every clock tree pin at or under 71.2 ps at SS
+     - own-checks-top-9
+   * - hold margin for Stepping B
+     - 56 endpoints of the top under 15 ps at FF, 9 in the partition
+     - make-signoff-6, make-part-5
    * - cell counts
-     - 42,345 cells synthesized in the partition against an estimate of 23,000, and 17,251 at
+     - 42,569 cells synthesized in the partition against an estimate of 23,000, and 17,318 at
        the top against 14,000
-     - make-part-2, top6
-   * - Stepping B, partition
-     - 12 data pins over 100 ps after the swaps (worst 109.5 ps) and 34 router violations (30
-       rule hits, 6 LVS shorts, 2 DRC markers); setup and hold met, 1,237 cells changed
-     - stepb-part-11, signoff-b-part-11
+     - make-part-5, signoff-top-16
    * - Stepping B, top
-     - 1,558 data pins over 100 ps in the base; the repair changes 1,458 cells against the 1,410
-       that the ECO may change and stops, so no routed Stepping B top and no views
+     - not yet built on make-signoff-7; on an earlier base the repair needed more than the 3% of
+       cells that the ECO may change
      - stepb-top-3, Stepping B ECO record
    * - SRAM timing
      - typical model only, derated by 10% at every corner, so every figure through the SRAM

@@ -43,7 +43,7 @@ uster_top,bench_workload_to_ns,8924
 uster_top,cell_area_um2,7475.69
 uster_top,core_area_um2,188554
 uster_top,die_area_um2,189515
-uster_top,excepted_endpoints,396
+uster_top,excepted_endpoints,404
 uster_top,exceptions,9
 uster_top,hold_slack_ns,0.008592
 uster_top,max_delays_ns,1.176
@@ -51,5 +51,5 @@ uster_top,period_ns,1.176
 uster_top,power_mw,247.217
 uster_top,setup_slack_ns,0.010048
 uster_top,synth_cells,17318
-uster_top,timed_endpoints,33796
+uster_top,timed_endpoints,33912
 uster_top,wire_length_um,1.10282e+06

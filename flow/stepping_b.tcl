@@ -156,9 +156,12 @@ if {$phase eq "repair"} {
   # Stepping B partition's, and sign-off's macros check compares the two. The partitions are put
   # on the Stepping B abstract, read as a library of its own name since the base's is taken.
   if {[info exists partition]} {
+    # The copy stays out of the stage folder, since klayout reads every LEF beside the DEF when the
+    # finish phase streams the GDS and stopped on the partition's name defined twice.
     set library ${partition}_stepping_b
-    file copy -force [lindex $macro_lefs 0] $dir/$library.lef
-    read_lef $dir/$library.lef
+    file mkdir $dir/abstract
+    file copy -force [lindex $macro_lefs 0] $dir/abstract/$library.lef
+    read_lef $dir/abstract/$library.lef
     set abstract [[[ord::get_db] findLib $library] findMaster $partition]
     set base_library [[[lindex [macro_insts $partition] 0] getMaster] getLib]
     set swapped 0

@@ -88,7 +88,7 @@ at both levels, scan stitched by location at both levels, and the base layout of
 the partition (make-part-5) and the top (make-signoff-7) each built by make and signed off in a
 whole run (SIGNOFF PASS), with every own check passing but the top's clock targets, and the
 hand-off views of both base levels written from them. The Stepping B partition is signed off
-(signoff-b-part-19).
+(signoff-b-part-19), and its hand-off views are written (handoff-b-part-1).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 - the Stepping B top on make-signoff-7, its sign-off and its hand-off views
@@ -129,7 +129,9 @@ sign-off runs beside the top's layout stages. Sign-off exits 0 when every miss i
 list (SIGNOFF OPEN), so its step counts as passed only on SIGNOFF PASS. It has not yet run whole
 in one call from a clean checkout (see the open items above). `make eco-top` runs the top's ECO
 trial on its routed database (`ECO_REPAIRS` names the repairs, `ECO_RESUME=1` starts again from
-its repaired database); it is not in the chain to the final stage. `make stepping-b-part` and
+its repaired database); it is not in the chain to the final stage, and the layout of record
+does not need it. Its runs (runs/top-eco.rst) read top-route-4's database with the script of
+commit fd20764. `make stepping-b-part` and
 `make stepping-b-top` run the Stepping B ECO on each level's routed base database
 (flow/stepping_b.tcl, [runs/stepping-b.rst](runs/stepping-b.rst)), `make signoff-b-part` and
 `make signoff-b-top` sign it off with signoff/uster_part_b.toml and uster_top_b.toml, and

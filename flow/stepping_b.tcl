@@ -1360,6 +1360,56 @@ if {$phase eq "swap"} {
     if {!$kept} break
   }
 
+  # At the top a data cell that the stage changed, on a path under the hold margin at FF, goes one
+  # flavour slower where its endpoint gains and setup stays met. The repair's drivers go faster by
+  # flavour, and on stepb-top-4 an input port path through one of them (place40156, RVT to SLVT)
+  # read 0.0 ps here and -0.36 ps at sign-off. Cells of the base as it was are left, so that the
+  # swaps add nothing to the change.
+  if {[info exists partition]} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $base_odb
+    set base_block [[$base_db getChip] getBlock]
+    set slower {SL L L R}
+    set kept 0
+    set hold_paths {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
+                    -slack_max $stepb_hold_margin_ps] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set cells {}
+      foreach point [get_property $path points] {
+        set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+      }
+      lappend hold_paths $endpoint $cells
+    }
+    foreach {endpoint cells} $hold_paths {
+      foreach inst $cells {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set base_inst [$base_block findInst $name]
+        if {$base_inst ne "NULL" && [[$base_inst getMaster] getName] eq $master} continue
+        if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> stem flavour]} continue
+        set target ${stem}_ASAP7_75t_[dict get $slower $flavour]
+        if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+        set before [get_property [sta::find_pin $endpoint] slack_min]
+        set violations [sta::max_slew_violation_count]
+        replace_cell $name $target
+        if {[get_property [sta::find_pin $endpoint] slack_min] <= $before || [worst_slack -max -corner slow] < 0 ||
+            [sta::max_slew_violation_count] > $violations} {
+          replace_cell $name $master
+          continue
+        }
+        dict set swaps $name $target
+        incr kept
+      }
+    }
+    odb::dbDatabase_destroy $base_db
+    timing_line "hold swaps, $kept kept"
+  }
+
   set stream [open $dir/reports/vt_swaps w]
   dict for {name master} $swaps { puts $stream [list $name $master] }
   close $stream

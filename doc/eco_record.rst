@@ -25,9 +25,9 @@ Figures
 
 Figures marked "not yet measured" have no run behind them yet. The partition's figures come from
 stepb-part-19, the final Stepping B run on make-part-5 (the partition of the repaired RTL, with the
-stage of c0732a6), and from its sign-off, signoff-b-part-19, which passes. The top's come from stepb-top-3, the
-stage's extract and repair phases on make-signoff-3, a top of the RTL before the repairs at the
-ports, which stop on the cell budget.
+stage of c0732a6), and from its sign-off, signoff-b-part-19, which passes. The top's come from stepb-top-5, the whole
+stage on make-signoff-6 (the top of record, which make-signoff-7 rebuilds byte for byte) with the
+swaps of 04b8bb6, and from signoff-b-top-3, sign-off's layout groups with frozen and goals on it.
 
 .. list-table::
    :header-rows: 1
@@ -38,29 +38,30 @@ ports, which stop on the cell budget.
      - partition
      - top
    * - cells added, resized, moved, removed
-     - 3% of the base's placed cells (1,502 of 50,084 in the partition, 1,410 of 47,014 at the top)
+     - 3% of the base's placed cells (1,502 of 50,084 in the partition, 1,375 of 45,834 at the top)
      - 546 by sign-off's count (1.09%): 445 added, 101 resized (74 in the repair, the rest
        flavour swaps after the route), none moved or removed
-     - 1,458 in the repair (959 added, 499 resized) of 1,410 allowed (3% of 47,014), where the
-       stage stops (stepb-top-3), fails
+     - 1,310 by sign-off's count (2.86%): 816 added, 494 resized (459 in the repair, 269 of
+       them by flavour alone, the rest flavour swaps after the route), none moved or removed
    * - data pins over 100 ps at SS
      - none
      - 743 on the base; none on the repair's estimates, 18 after the route's two mend
        rounds, none after the swaps (worst 99.99 ps)
-     - 1,558 on the base; 88 on the repair's estimates, fails
+     - 1,222 on the base (worst 119.9 ps); 24 on the repair's estimates, 103 after the route,
+       70 after the swaps (worst 191.2 ps), fails
    * - setup at SS
      - not negative
      - +1.3 ps on the base; -1.0 ps after the route, +0.06 ps after the swaps
-     - +5.9 ps on the base and on the repair's estimates
+     - +10.1 ps on the base and on the repair's estimates; +5.0 ps after the route, +5.1 ps
+       after the swaps
    * - hold with 10 ps uncertainty, FF / TT / SS
      - not negative
      - +3.6 / +6.7 / +11.7 ps
-     - -4.7 ps at FF and +4.1 ps at SS on the base; +2.5 ps at FF and +23.4 ps at SS on the
-       repair's estimates
+     - +0.52 / +6.9 / +13.1 ps (+3.4 ps at FF on the base)
    * - hold buffers, share of standard-cell area
      - 8%
      - 3.66%, 3,757 buffers (273.89 of 7,476.62 um2), one of them new
-     - 4.83% on the repair's netlist, 3,703 buffers (3,663 of them the base's)
+     - 4.20%, 3,143 buffers (318.12 of 7,581.91 um2), 10 of them new
    * - equivalence with the base netlist
      - proved
      - proved
@@ -68,11 +69,12 @@ ports, which stop on the cell budget.
    * - frozen logic, pins, outline, clock tree, placement
      - no change
      - no change
-     - not yet measured
+     - no change
    * - router violations, opens, shorts
      - none
      - none, and no judged DRC marker
-     - not yet measured
+     - 1 routing rule hit (M6 spacing to a VSS pad), no open or short, fails; the DRC deck
+       not yet run
 
 On the earlier base vt-part-1 (stepb-part-1, signoff-b-part-2) the same stage changed 1,062
 cells and left setup at -19.9 ps on 40 endpoints, 101 data pins over 100 ps, 1,386 router
@@ -88,12 +90,13 @@ blockages. It is then mended in two rounds. The base's wire goes back on a net t
 over the slew limit, and the nets around the markers of the router's checker are routed again.
 The second round keeps their wires, so that the router repairs them where the markers lie, and
 ends ahead of the router's pass that hides shorts with held nets. The run record of Stepping B
-gives the runs and what was not tried. On make-signoff-3, then the top of record, the stage's repair (stepb-top-3)
-changes 1,458 cells, 959 added and 499 resized, against the 1,410 (3% of 47,014) that it may
-change, and stops there with 88 data pins still over 100 ps on its estimates, hold +2.5 ps at FF
-and hold buffers at 4.83% of the cell area. Its base leaves 1,558 data pins over 100 ps on its
-extraction, each of which needs a changed cell, so the budget binds until the base's routed wires
-meet 100 ps (the run record of Stepping B, sections "Stepping B on the top" and "The top on
-make-signoff-3's base"). The top's route, swaps and sign-off have not run. make-signoff-4, the top
-of record since, leaves 1,440 data pins over 100 ps on its extraction and misses hold by 6.0 ps at
-FF before the ECO's 10 ps uncertainty, and the stage has not run on it.
+gives the runs and what was not tried.
+
+The top does not meet Stepping B yet. On make-signoff-6 the stage keeps within the cell budget
+(1,310 of 1,375 cells changed) and its route, which holds no net at the top, ends with one
+violation. Setup passes by 5.1 ps at SS and hold by 0.52 ps at FF, but 70 data pins on 48 nets stay
+over 100 ps at SS. The nets are the repair's own buffer nets, whose routed wire came out longer
+than its estimates (17), base nets that the route moved onto longer wire (16) and base nets that
+kept their wire (15, of which 14 were over the limit on the base already). The route's one
+violation, an M6 spacing to a VSS pad of a channel stack, remains. The run record of Stepping B
+gives the runs (section "The top on make-signoff-6's base").

@@ -30,6 +30,8 @@ name = "uster_part"
 lef = "build/uster_part/stepping_b/uster_part.lef"
 gds = "build/uster_part/stepping_b/stepping_b.gds"
 lib = { slow = "build/uster_part/stepping_b/uster_part_slow.lib", typical = "build/uster_part/stepping_b/uster_part_typical.lib", fast = "build/uster_part/stepping_b/uster_part_fast.lib" }
+# the partition's Stepping B sign-off (make signoff-b-part), for its power and the levels check
+report = "build/signoff/stepping_b/uster_part/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

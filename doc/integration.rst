@@ -339,9 +339,10 @@ by make over make-part-5), passes with setup +10.0 ps at SS and hold +8.6 ps at 
        the top against 14,000
      - make-part-5, signoff-top-16
    * - Stepping B, top
-     - not yet built on make-signoff-7; on an earlier base the repair needed more than the 3% of
-       cells that the ECO may change
-     - stepb-top-3, Stepping B ECO record
+     - 70 data pins over 100 ps at SS (worst 191.2 ps) and one M6 spacing hit at a channel
+       stack's VSS pad; setup, hold and the 3% cell budget are met (1,310 cells changed); no
+       hand-off views yet
+     - signoff-b-top-3, Stepping B ECO record
    * - SRAM timing
      - typical model only, derated by 10% at every corner, so every figure through the SRAM
        is an estimate

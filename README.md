@@ -21,15 +21,15 @@ The routed partition of record (make-part-5, SRAM row along the north edge from 
 pins on the south edge) is in [runs/uster_part_final.png](runs/uster_part_final.png).
 
 **Status: the base of both levels passes sign-off, and so does the Stepping B partition. The
-Stepping B top has not been built on the current base, and the top misses the plan's clock
-targets, so the design is not released.**
+Stepping B top is routed on the current base but leaves 70 data pins over its 100 ps limit and
+one spacing hit, and the top misses the plan's clock targets, so the design is not released.**
 
 | level | layout, commit | sign-off | result |
 |---|---|---|---|
 | partition | make-part-5, e60e4fe | signoff-part-17 | SIGNOFF PASS, 29 groups |
 | top | make-signoff-7, df6d5f3 | signoff-top-16 | SIGNOFF PASS, 29 groups, DRC included |
 | partition, Stepping B | stepb-part-19, c0732a6 | signoff-b-part-19 | SIGNOFF PASS, 29 groups |
-| top, Stepping B | not built on make-signoff-7 | -- | open |
+| top, Stepping B | stepb-top-5 on make-signoff-6, 04b8bb6 | signoff-b-top-3 (layout, frozen and goals groups) | open: 70 data pins over 100 ps, 1 M6 spacing hit; slack, frozen, LVS, IR and the cell budget pass |
 
 The partition was built by `make THREADS=8 final-part` in a clean clone in 90 minutes. The top
 was built by make over it: make-signoff-5's stages from synthesis to the threshold-voltage ECO,
@@ -57,7 +57,7 @@ commit of each. The partition's come from sign-off's run on make-part-5 (commit 
 reads the SRAM's typical-only view, so paths through the SRAM are estimates. The top's come from
 sign-off's whole run on make-signoff-7 (signoff-top-16, commit df6d5f3) and the own checks on it
 (own-checks-top-9); make-signoff-6 is the same database. Stepping B's come from signoff-b-part-19
-(commit 471a425).
+(commit 471a425) and signoff-b-top-3 (stage of commit 04b8bb6).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,7 +76,7 @@ sign-off's whole run on make-signoff-7 (signoff-top-16, commit df6d5f3) and the 
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | signoff-part-17, signoff-top-16 |
 | coverage | 90% of lines and branches at each level | sign-off's coverage group passes at both levels; own report: partition 100% and 100%, top 100% of lines and 98.0% of branches | signoff-top-16, own-checks-top-9 |
 | clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 36.9 ps, insertion 270.4 ps at most at SS; top clk 126.5 ps, insertion 586.9 ps at SS (mgmt_clk 13.9 ps, 157.4 ps); port registers within sign-off's 58.8 ps window (partition 22.0 ps, top 46.1 ps at SS) | own-checks-top-9, signoff-part-17, signoff-top-16 |
-| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (stepb-part-19 on make-part-5): SIGNOFF PASS, setup +0.06 ps at SS, hold +3.6 ps at FF, worst data pin 99.99 ps, 546 cells changed (1.09%), hold buffers 3.66%; top: not built on make-signoff-7; on make-signoff-3 the repair needed 1,458 changed cells against the 1,410 allowed ([doc/eco_record.rst](doc/eco_record.rst)) | signoff-b-part-19, stepb-top-3 |
+| Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (stepb-part-19 on make-part-5): SIGNOFF PASS, setup +0.06 ps at SS, hold +3.6 ps at FF, worst data pin 99.99 ps, 546 cells changed (1.09%), hold buffers 3.66%; top (stepb-top-5 on make-signoff-6): setup +5.1 ps at SS, hold +0.52 ps at FF, 1,310 cells changed (2.86%), hold buffers 4.20%, no router violation but one M6 spacing hit at a channel stack's VSS pad, 70 data pins over 100 ps on 48 nets (worst 191.2 ps) ([doc/eco_record.rst](doc/eco_record.rst)) | signoff-b-part-19, signoff-b-top-3 |
 
 ## Closed and open
 
@@ -91,7 +91,9 @@ hand-off views of both base levels written from them. The Stepping B partition i
 (signoff-b-part-19), and its hand-off views are written (handoff-b-part-1).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
-- the Stepping B top on make-signoff-7, its sign-off and its hand-off views
+- the Stepping B top (stepb-top-5): 70 data pins over 100 ps at SS on 48 nets, 17 of them the
+  repair's own buffers whose routed wire came out longer than their estimates, and one M6
+  spacing hit; its function, DRC and SDC groups and its hand-off views have not run
   ([doc/eco_record.rst](doc/eco_record.rst));
 - the top's clock against the plan: clk skew 126.5 ps and insertion 586.9 ps at SS against 60
   and about 500, set by the partition pins' lead;

@@ -38,7 +38,8 @@ help:
 	@echo "                        (vt-eco-top alike)"
 	@echo "  make hold-eco-top     hold buffers on the top's swapped database, changed nets routed again"
 	@echo "  make eco-top          trial: the top's ECO on its routed database (its route does not yet converge)"
-	@echo "  make signoff          both levels to GDS, signoff on each, and the own checks below"
+	@echo "  make signoff          both levels to GDS and through Stepping B, signoff on each level and"
+	@echo "                        stepping, and the own checks below"
 	@echo "  make coverage, scan-shift-part, xcheck-part, check-clock-slew-part, check-targets-part,"
 	@echo "       flat-timing, check-ir-sum (and -top where it applies); NAME-selftest for each"
 	@echo "  make handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and database of both levels and"
@@ -276,29 +277,44 @@ bumps-current: $(TOP)/floorplan/floorplan.odb
 	LEVEL=uster_top OUT=$(TOP) BUMP_OUT=build/checks/uster_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 	diff signoff/uster_top.bumps.toml build/checks/uster_top.bumps.toml
 
-# Sign-off: both levels built to GDS, the sign-off command on each in full, and the project's
-# own checks. Every step runs, and the last line counts those that failed.
+# Sign-off: both levels built to GDS and through Stepping B, the sign-off command on each level
+# and stepping in full, and the project's own checks. Every step runs, and the last line counts
+# those that failed or did not run.
 SIGNOFF := build/signoff
-SIGNOFF_STEPS := signoff-top scan-shift-part scan-shift-top xcheck-part xcheck-top \
-	check-clock-slew-part check-clock-slew-top check-targets-part check-targets-top check-ir-sum \
-	flat-timing bumps-current coverage handoff
+SIGNOFF_RUN := build/signoff_steps
+SIGNOFF_STEPS := signoff-top signoff-b-part signoff-b-top hold-share-part hold-share-top scan-shift-part scan-shift-top \
+	xcheck-part xcheck-top check-clock-slew-part check-clock-slew-top check-targets-part check-targets-top \
+	check-ir-sum flat-timing bumps-current coverage handoff
+SIGNOFF_FIRST := signoff-part stepping-b-part stepping-b-top
 
-# The partition's sign-off runs beside the top's layout, which needs only the partition's final
-# views; its output goes to build/signoff_steps/signoff-part.log and is shown once the top is built.
+# signoff_step STEP: the step run with its output kept for later
+define signoff_step
+if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_RUN)/$(1).log 2>&1; then touch $(SIGNOFF_RUN)/$(1).passed; fi
+endef
+
+# The partition's sign-off and Stepping B run beside the top's layout, which needs only the
+# partition's final views. The top's Stepping B and every later step run alone, since the top's
+# route and its sign-off each take up to half the memory of a 48 GB machine. A Stepping B step
+# runs only once the stage it reads is built.
 signoff:
-	@rm -rf build/signoff_steps && mkdir -p build/signoff_steps
+	@rm -rf $(SIGNOFF_RUN) && mkdir -p $(SIGNOFF_RUN)
 	@$(MAKE) --no-print-directory final-part
-	@{ if $(MAKE) --no-print-directory signoff-part > build/signoff_steps/signoff-part.log 2>&1; \
-	   then touch build/signoff_steps/signoff-part.passed; fi; } & \
+	@{ $(call signoff_step,signoff-part); $(call signoff_step,stepping-b-part); } & \
 	$(MAKE) --no-print-directory final-top; status=$$?; wait; \
-	cat build/signoff_steps/signoff-part.log; \
-	test -f build/signoff_steps/signoff-part.passed || echo "signoff: signoff-part failed"; \
+	for step in signoff-part stepping-b-part; do \
+	  cat $(SIGNOFF_RUN)/$$step.log; test -f $(SIGNOFF_RUN)/$$step.passed || echo "signoff: $$step failed"; \
+	done; \
 	exit $$status
+	@if [ ! -f $(SIGNOFF_RUN)/stepping-b-part.passed ]; then echo "signoff: stepping-b-top not run, stepping-b-part failed"; \
+	elif $(MAKE) --no-print-directory stepping-b-top; then touch $(SIGNOFF_RUN)/stepping-b-top.passed; \
+	else echo "signoff: stepping-b-top failed"; fi
 	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then touch build/signoff_steps/$$step.passed; \
+	  case $$step in signoff-b-part|hold-share-part) stage=stepping-b-part;; signoff-b-top|hold-share-top) stage=stepping-b-top;; *) stage=;; esac; \
+	  if [ -n "$$stage" ] && [ ! -f $(SIGNOFF_RUN)/$$stage.passed ]; then echo "signoff: $$step not run, $$stage was not built"; continue; fi; \
+	  if $(MAKE) --no-print-directory $$step; then touch $(SIGNOFF_RUN)/$$step.passed; \
 	  else echo "signoff: $$step failed"; fi; \
 	done; \
-	passed=$$(ls build/signoff_steps/*.passed 2>/dev/null | wc -l); failed=$$(( $(words $(SIGNOFF_STEPS)) + 1 - passed )); \
+	passed=$$(ls $(SIGNOFF_RUN)/*.passed 2>/dev/null | wc -l); failed=$$(( $(words $(SIGNOFF_FIRST) $(SIGNOFF_STEPS)) - passed )); \
 	echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # sign-off exits 0 when every miss is on the pending list (SIGNOFF OPEN): the step passes only on

@@ -78,14 +78,21 @@ $(STEPB_TOP)/stepping_b.gds: $(STEPB_TOP)/routed.odb
 	$(call stepb_phase,uster_top,swap,$(STEPB_BASE_TOP))
 	$(call stepb_phase,uster_top,finish,$(STEPB_BASE_TOP))
 
-# sign-off of Stepping B; SIGNOFF_B_ONLY narrows it to some groups while working
+# Sign-off of Stepping B; SIGNOFF_B_ONLY narrows it to some groups while working. A whole run
+# passes only on SIGNOFF PASS, since sign-off exits 0 on SIGNOFF OPEN too. The top's run reads
+# the partition's report.
 SIGNOFF_B_ONLY ?=
+signoff_b_pass = $(if $(SIGNOFF_B_ONLY),,&& grep -q '^SIGNOFF PASS' $(1))
 signoff-b-part: $(STEPB_PART)/uster_part_slow.lib
 	@mkdir -p $(STEPB_SIGNOFF)
-	signoff run signoff/uster_part_b.toml -j 4 $(if $(SIGNOFF_B_ONLY),--only $(SIGNOFF_B_ONLY)) --out $(STEPB_SIGNOFF)/uster_part
+	signoff run signoff/uster_part_b.toml -j 4 $(if $(SIGNOFF_B_ONLY),--only $(SIGNOFF_B_ONLY)) --out $(STEPB_SIGNOFF)/uster_part \
+	  > $(STEPB_SIGNOFF)/uster_part.out 2>&1; status=$$?; cat $(STEPB_SIGNOFF)/uster_part.out; \
+	  test $$status -eq 0 $(call signoff_b_pass,$(STEPB_SIGNOFF)/uster_part.out)
 signoff-b-top: $(STEPB_TOP)/stepping_b.gds
 	@mkdir -p $(STEPB_SIGNOFF)
-	signoff run signoff/uster_top_b.toml -j 4 $(if $(SIGNOFF_B_ONLY),--only $(SIGNOFF_B_ONLY)) --out $(STEPB_SIGNOFF)/uster_top
+	signoff run signoff/uster_top_b.toml -j 4 $(if $(SIGNOFF_B_ONLY),--only $(SIGNOFF_B_ONLY)) --out $(STEPB_SIGNOFF)/uster_top \
+	  > $(STEPB_SIGNOFF)/uster_top.out 2>&1; status=$$?; cat $(STEPB_SIGNOFF)/uster_top.out; \
+	  test $$status -eq 0 $(call signoff_b_pass,$(STEPB_SIGNOFF)/uster_top.out)
 
 # hold buffers' share of the standard-cell area, which sign-off does not measure
 hold-share-part:

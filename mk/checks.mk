@@ -4,7 +4,7 @@
 CHECKS := build/checks
 STA := sta -no_init -no_splash -threads 1 -exit
 
-.PHONY: check-clock-slew-part check-clock-slew-top check-targets-part check-targets-top check-ir-sum flat-timing \
+.PHONY: check-clock-slew-part check-clock-slew-top check-targets-part check-targets-top clock-arrivals-top check-ir-sum flat-timing \
 	checks-selftest clock-slew-selftest targets-selftest ir-sum-selftest flat-timing-selftest view-bounds-selftest
 
 check-clock-slew-part:
@@ -18,6 +18,11 @@ check-targets-part:
 check-targets-top:
 	LEVEL=uster_top OUT=$(TOP) THREADS=1 CHECK_DIR=$(CHECKS)/uster_top $(OPENROAD) scripts/check_targets.tcl; status=$$?; \
 	STAGE=final LEVEL=uster_top OUT=$(TOP) THREADS=2 $(OPENROAD) scripts/check_floorplan.tcl || status=1; exit $$status
+
+# every register's clock arrival at SS in a table, with its spread; CHECK_ODB and CHECK_SPEF
+# (estimate for a stage without a SPEF) point it at another stage
+clock-arrivals-top:
+	LEVEL=uster_top OUT=$(TOP) THREADS=1 CHECK_DIR=$(CHECKS)/uster_top $(OPENROAD) scripts/clock_arrivals.tcl
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py

@@ -303,7 +303,8 @@ target                                   builds
 ``make stepping-b-part``,                Stepping B's layout of each level, and the
 ``make stepping-b-top``                  partition's abstract and timing views
 ``make handoff``                         the views above, from the layouts as built
-``make signoff``                         both base levels to GDS, sign-off on each, the
+``make signoff``                         both levels to GDS and through Stepping B,
+                                         sign-off on each level and stepping, the
                                          project's own checks and the views
 ``make signoff-b-part``,                 sign-off of Stepping B
 ``make signoff-b-top``
@@ -328,9 +329,10 @@ by make over make-part-5), passes with setup +10.0 ps at SS and hold +8.6 ps at 
      - figure
      - source
    * - top clock tree
-     - clk skew 126.5 ps and insertion 586.9 ps at SS, against the plan's 60 ps and about 500 ps;
-       every clock tree pin at or under 71.2 ps at SS
-     - own-checks-top-9
+     - clk skew 126.5 ps at SS and 86.7 ps at FF against the plan's 60 ps, insertion 586.9 ps at
+       SS against about 500 ps in the plan and 350 ps in the targets check; every clock tree pin at
+       or under 71.2 ps at SS
+     - own-checks-top-9, make-signoff-8
    * - hold margin for Stepping B
      - 56 endpoints of the top under 15 ps at FF, 9 in the partition
      - make-signoff-6, make-part-5

@@ -36,7 +36,9 @@ was built by make over it: make-signoff-5's stages from synthesis to the thresho
 and the hold ECO stage's two rounds and the final stage by `make THREADS=8 final-top` at df6d5f3
 (make-signoff-7, 59 min), whose database is byte for byte that of make-signoff-6. The steps of
 `make signoff` were run one by one on that build (own-checks-top-9). They pass, hand-off views of
-both base levels included, except the top's clock targets. The records are in
+both base levels included, except the top's clock targets. One `make signoff` from a clean
+checkout of ee92e14, which did not yet build Stepping B, rebuilt both base levels to SIGNOFF PASS
+with the same clock figures (make-signoff-8). The records are in
 [runs/top-route.rst](runs/top-route.rst), "make-signoff-7 and signoff-top-16", and
 [runs/stepping-b.rst](runs/stepping-b.rst).
 
@@ -75,7 +77,7 @@ sign-off's whole run on make-signoff-7 (signoff-top-16, commit df6d5f3) and the 
 | size | about 23,000 cells per partition, 14,000 at the top (the specification's estimate); the plan derives 40,500 and 17,100 from the flip-flops each unit needs | 42,569 synthesized per partition and 17,318 at the top; 50,084 placed in the partition, 45,834 at the top | signoff-part-17, signoff-top-16 |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | signoff-part-17, signoff-top-16 |
 | coverage | 90% of lines and branches at each level | sign-off's coverage group passes at both levels; own report: partition 100% and 100%, top 100% of lines and 98.0% of branches | signoff-top-16, own-checks-top-9 |
-| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 36.9 ps, insertion 270.4 ps at most at SS; top clk 126.5 ps, insertion 586.9 ps at SS (mgmt_clk 13.9 ps, 157.4 ps); port registers within sign-off's 58.8 ps window (partition 22.0 ps, top 46.1 ps at SS) | own-checks-top-9, signoff-part-17, signoff-top-16 |
+| clock skew, insertion | 60 ps within a level; insertion about 260 ps in the partition and about 500 ps at the top (plan) | partition 36.9 ps, insertion 270.4 ps at most at SS; top clk 126.5 ps at SS and 86.7 ps at FF, insertion 586.9 ps at SS (mgmt_clk 13.9 ps, 157.4 ps); port registers within sign-off's 58.8 ps window (partition 22.0 ps, top 46.1 ps at SS) | own-checks-top-9, make-signoff-8, signoff-part-17, signoff-top-16 |
 | Stepping B | hold 10 ps, data transition 100 ps, at most 3% of cells changed, hold buffers under 8% of cell area | partition (stepb-part-19 on make-part-5): SIGNOFF PASS, setup +0.06 ps at SS, hold +3.6 ps at FF, worst data pin 99.99 ps, 546 cells changed (1.09%), hold buffers 3.66%; top (stepb-top-5 on make-signoff-6): setup +5.1 ps at SS, hold +0.52 ps at FF, 1,310 cells changed (2.86%), hold buffers 4.20%, no router violation but one M6 spacing hit at a channel stack's VSS pad, 70 data pins over 100 ps on 48 nets (worst 191.2 ps) ([doc/eco_record.rst](doc/eco_record.rst)) | signoff-b-part-19, signoff-b-top-3 |
 
 ## Closed and open
@@ -93,15 +95,18 @@ hand-off views of both base levels written from them. The Stepping B partition i
 Open, each with its figure in [signoff/pending](signoff/pending):
 - the Stepping B top (stepb-top-5): 70 data pins over 100 ps at SS on 48 nets, 17 of them the
   repair's own buffers whose routed wire came out longer than their estimates, and one M6
-  spacing hit; its function, DRC and SDC groups and its hand-off views have not run
+  spacing hit; its equivalence, structure, mutants and DRC groups have not reported
+  (signoff-b-top-4), and its hand-off views have not been written
   ([doc/eco_record.rst](doc/eco_record.rst));
-- the top's clock against the plan: clk skew 126.5 ps and insertion 586.9 ps at SS against 60
-  and about 500, set by the partition pins' lead;
+- the top's clock against the plan: clk skew 126.5 ps at SS and 86.7 ps at FF against 60 ps,
+  insertion 586.9 ps at SS against the targets check's 350 ps (the plan derives about 500 ps),
+  set by the partition pins' lead; `make signoff` fails on it (check-targets-top);
 - the partition is 1.8 times and the top 1.2 times the specification's estimated cell count
   (the plan derives the size from the flip-flops);
-- `make signoff` has not built both levels in one call from a clean checkout (make-signoff-7
-  reused make-signoff-5's stages up to the threshold-voltage ECO), and it does not yet run the
-  Stepping B stages;
+- `make signoff` with its Stepping B stages has not run whole. From a clean checkout without
+  them (make-signoff-8) it rebuilt both base levels to SIGNOFF PASS. The partition's Stepping B
+  stage from make on a clean base has not yet been seen to finish (stepb-part-20), and the top's
+  has not run from make on a clean base;
 - the ECO that adds cells at the top has not run to a routed result
   ([runs/top-eco.rst](runs/top-eco.rst)); the layout of record does not need it.
 
@@ -122,23 +127,28 @@ reset reaches next-state logic past one register stage), and runs `signoff run -
 placed partition and the top's netlist. `make help` lists the flow's stages; each stage keeps its database under
 `build/LEVEL/STAGE/` and runs again only when the content of its inputs changes.
 
-`make signoff` builds both levels to GDS, runs `signoff` on each in full, and then the project's
-own checks: the scan shift simulation through every chain (`scripts/scan_shift.py`), the
-four-state reset check in Icarus (`scripts/xcheck/`), the clock slew at every clock pin at each
-corner and mode (`scripts/check_clock_slew.tcl`), the targets `signoff` does not measure, flat
-timing across the hierarchy, the IR drops of both levels added, and coverage. The partition's
-sign-off runs beside the top's layout stages. Sign-off exits 0 when every miss is on the pending
-list (SIGNOFF OPEN), so its step counts as passed only on SIGNOFF PASS. It has not yet run whole
-in one call from a clean checkout (see the open items above). `make eco-top` runs the top's ECO
-trial on its routed database (`ECO_REPAIRS` names the repairs, `ECO_RESUME=1` starts again from
+`make signoff` builds both levels to GDS and through Stepping B, runs `signoff` on each level and
+stepping in full, and then the project's own checks: the hold buffers' share of each Stepping B
+level's cell area (`scripts/hold_share.py`, failing over 8%), the scan shift simulation through
+every chain (`scripts/scan_shift.py`), the four-state reset check in Icarus (`scripts/xcheck/`),
+the clock slew at every clock pin at each corner and mode (`scripts/check_clock_slew.tcl`), the
+targets `signoff` does not measure, flat timing across the hierarchy, the IR drops of both levels
+added, coverage, and the hand-off views of both steppings. The partition's sign-off and Stepping B
+run beside the top's layout stages, and the rest one after another. A step that reads a Stepping B
+stage that was not built is counted as failed without running. Sign-off exits 0 when every miss
+is on the pending list (SIGNOFF OPEN), so its steps count as passed only on SIGNOFF PASS. The
+last line counts the steps that passed and failed, and any failure fails the target.
+`make eco-top` runs the top's ECO trial on its routed database (`ECO_REPAIRS` names the repairs, `ECO_RESUME=1` starts again from
 its repaired database); it is not in the chain to the final stage, and the layout of record
 does not need it. Its runs (runs/top-eco.rst) read top-route-4's database with the script of
 commit fd20764. `make stepping-b-part` and
 `make stepping-b-top` run the Stepping B ECO on each level's routed base database
 (flow/stepping_b.tcl, [runs/stepping-b.rst](runs/stepping-b.rst)), `make signoff-b-part` and
 `make signoff-b-top` sign it off with signoff/uster_part_b.toml and uster_top_b.toml, and
-`make hold-share-part` and `make hold-share-top` measure the hold buffers' share of the cell area
-(`scripts/hold_share.py`, failing over 8%). They are not yet part of `make signoff`.
+`make hold-share-part` and `make hold-share-top` measure the hold buffers' share.
+`make clock-arrivals-top` lists every top register's clock arrival at SS with the buffer that
+drives it (`scripts/clock_arrivals.tcl`; `CHECK_ODB` and `CHECK_SPEF=estimate` read an earlier
+stage).
 
 Tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and OpenSTA,
 Verilator, GNU make, Python 3, and OpenROAD Flow Scripts' ASAP7 platform at `$FLOW_HOME`

@@ -105,8 +105,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (the plan derives the size from the flip-flops);
 - `make signoff` with its Stepping B stages has not run whole. From a clean checkout without
   them (make-signoff-8) it rebuilt both base levels to SIGNOFF PASS. The partition's Stepping B
-  stage from make on a clean base has not yet been seen to finish (stepb-part-20), and the top's
-  has not run from make on a clean base;
+  stage from make on a clean base finishes with stepb-part-19's figures (stepb-part-20), and its
+  sign-off (signoff-b-part-20) had passed 24 groups when recorded, its end unrecorded; the top's
+  stage has not run from make on a clean base;
 - the ECO that adds cells at the top has not run to a routed result
   ([runs/top-eco.rst](runs/top-eco.rst)); the layout of record does not need it.
 
